@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading concrete cases through
+it: budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each row gives the failing case, its severity, the fix
+that the plan now carries, and the bench run or flow check that covers it.
+Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Full events back to back with ``ro_ready`` high. The FIFO read loop
+       is four to five ``clk_ro`` cycles, so a two-entry output buffer moves
+       0.4 to 0.8 words a cycle and a 39-word event takes 19.5 to 39
+       crossings against a bound of 16.
+     - high
+     - Output buffer as deep as the read loop, filled by credit.
+     - ``test=workload``, figure ``full_event_interval_crossings``
+   * - DR2
+     - ``ro_ready`` low for 15 us while accepts continue. Records outlive
+       512 crossings, and a later window holding crossing X+512 matches X's
+       9-bit tag and ships X's candidates under its own L1 ID.
+     - high
+     - Every buffer write clears the findable bit of a record with the same
+       tag. The record stays readable and is freed by its count.
+     - ``test=backpressure``
+   * - DR3
+     - A readout reset alone while the packer has written 20 of 39 words
+       lets the packer resume at word 21, and a core reset alone after 11
+       words have left leaves the receiver reading the next header as items.
+     - high
+     - After a readout reset the packer drops the event and restarts at the
+       next header. After a core reset the readout port fills the event and
+       flags it in the next header.
+     - ``test=reset_ro``, ``test=reset_core``
+   * - DR4
+     - Latency 100 and an accept 10 crossings after a core reset read
+       entries not written since the reset.
+     - high
+     - A saturating count of crossings written since the reset. An older
+       crossing is not held.
+     - ``test=reset_core``; four-state reset simulation
+   * - DR5
+     - Two APB writes, then a core reset alone: the core's copy returns to
+       its reset value while the registers read back the written one. An
+       APB reset alone gives the mirror case.
+     - medium
+     - Both resets are brought to the other side. At the end of either, the
+       configuration is sent again and accepts are ignored and counted until
+       it lands. Core-backed registers answer with an error during a core
+       reset.
+     - ``test=reset_apb``
+   * - DR6
+     - Latency raised from 100 to 102 between accepts one crossing apart.
+       The second window's middle crossing reuses a record whose flags were
+       computed against an unrelated crossing, and real candidates are
+       dropped. A truncated middle crossing does the same to the last.
+     - medium
+     - Flags-valid bit per record, and flags always computed against the
+       crossing just before. A repeat is dropped only when the event holds
+       both crossings.
+     - ``test=config``
+   * - DR7
+     - Newest crossing at address 100 with BCID 2000 and latency 400: by
+       pointer convention and accept phase the reader fetches BCID 1601
+       while the header says 1600.
+     - medium
+     - The newest crossing's address and BCID are one registered pair, and
+       both central values come from it.
+     - ``test=phase``
+   * - DR8
+     - Macro clocks 0.8 ns early leave -0.08 ns of hold on about 480 macro
+       data pins at the slow corner.
+     - medium
+     - Macro clock offset of 1.1 ns early in the skew schedule.
+     - routed timing at both corners and the schedule check (first full
+       pass; not run yet)
+   * - DR9
+     - With ``scan_clk`` on all three ports, the ``clk_ro`` and ``clk_apb``
+       registers arrive about 1 ns before the ``clk_core`` ones, so skew
+       outside the schedule is 1.0 to 1.5 ns in ``scan_shift``.
+     - medium
+     - The ``clk_ro`` and ``clk_apb`` roots are padded to ``clk_core``'s
+       register mean, and the schedule check runs in both modes.
+     - schedule check in ``scan_shift`` (first full pass; not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - Latency 480, every slot valid and accepts every 3 crossings. Each
+       window needs three new records, so each accept waits longer than the
+       last, and the eighth is read after its first crossing has been
+       overwritten. The written-crossing count only marks entries never
+       written, so the event carries a later crossing's candidates without
+       the truncation flag.
+     - high
+     - A crossing is held only if it is no more than 511 crossings old at
+       its read or lookup, judged against the same write pointer state as
+       the read.
+     - ``test=backpressure``
+   * - SR2
+     - Accept B centred one crossing after accept A reuses A's records for
+       its first two crossings and reads only its last one. That crossing's
+       flags were never computed against its predecessor, so a repeat is
+       sent twice in event B.
+     - medium
+     - A new record's flags are always computed against its true
+       predecessor, which is read again for comparison when it was not the
+       last crossing read.
+     - ``test=overlap``
+   * - SR3
+     - A reset from another domain asserted asynchronously into running
+       logic reaches its flops in different cycles, so a record can be
+       freed twice or never.
+     - high
+     - Foreign resets pass a two-stage synchronizer and act as synchronous
+       clears. FIFO pointers have three synchronizer stages.
+     - ``test=reset_all`` (reset moment swept across clock transfers)
+   * - SR4
+     - A core reset in mid-event leads the readout port to fill the event
+       with filler words, which the receiver decodes as candidates, and
+       nothing in the stream marks the event as bad.
+     - medium
+     - The readout port sets bit 31 of the next header.
+     - ``test=reset_core``
+   * - SR5
+     - With ``ro_ready`` held low the event queue fills, and an accept that
+       finds it full has nowhere to keep its L1 ID and BCID for a truncated
+       header.
+     - medium
+     - Queue depths are specified (8 accepts, 32 events). An accept at a
+       full queue is discarded and counted in ``LOST``; queued events stay
+       intact and the receiver sees a gap in L1 IDs.
+     - ``test=backpressure``
+   * - SR6
+     - The candidate's fields, the source of its sector and whether the end
+       sectors are adjacent were not defined, so the repeat rule could
+       differ from the segment finder's.
+     - medium
+     - The interface specifies the position field (bits 22 to 12), the
+       sector as the slot number and the 16 sectors as a ring.
+     - ``test=overlap`` (sector 15 and 0 repeats)

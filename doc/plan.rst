@@ -1,0 +1,431 @@
+Logrunner-RWC plan
+==================
+
+Logrunner-RWC is the readout window compressor of the muon trigger readout
+ASIC. It keeps 512 crossings of trigger candidates in a latency buffer, reads
+a window of three crossings on each L1 accept, drops candidates repeated from
+the previous crossing, and sends the survivors as a packed event on a 32-bit
+readout stream. A 128-bit trigger bus passes through on its way east. The
+block is one flat hard macro, ``logrunner_rwc``, in IHP SG13G2 at 120.24 MHz.
+What is seen at the ports and registers is specified in the interface
+document. This plan gives the units, the memories, the clocks and the
+physical design.
+
+We keep one flat level. At about 30,000 cells a flat run fits the machine,
+and a partition boundary would cut the macro paths beside the two
+single-cycle loops and split the clock tree that the skew schedule needs.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - input stage
+     - ``rwc_input_stage``
+     - clk_core
+     - port flops for candidates, strobe and BCID; sector mask; crossing
+       phase; write pointer; written-crossing count; newest-crossing pair
+   * - latency buffer
+     - ``rwc_latency_buffer``
+     - clk_core
+     - six 512x64 single-port macros, one write per crossing, reads in the
+       two free cycles
+   * - window reader
+     - ``rwc_window_reader``
+     - clk_core
+     - accept queue, window arithmetic, held check, record lookup and
+       allocation, buffer reads, event queue
+   * - merger
+     - ``rwc_merger``
+     - clk_core
+     - ``LANES`` comparators of a candidate against three sectors of the
+       previous crossing
+   * - compactor
+     - ``rwc_compactor``
+     - clk_core
+     - writes the valid candidates of a crossing as a record, two words a
+       cycle
+   * - record table
+     - ``rwc_record_table``
+     - clk_core
+     - 64 record entries, allocation, lookup, tag invalidation and release
+   * - packer
+     - ``rwc_packer``
+     - clk_core
+     - header, then 25-bit items packed across 32-bit words, one word a
+       cycle
+   * - output FIFO
+     - ``rwc_output_fifo``
+     - clk_core, clk_ro
+     - 512x32 two-port macro with Gray pointers
+   * - readout port
+     - ``rwc_readout``
+     - clk_ro
+     - output buffer filled by credit, framing, filler after a core reset
+   * - registers
+     - ``rwc_apb_regs``
+     - clk_apb, clk_core
+     - APB slave, configuration and counter handshakes
+   * - trigger pass-through
+     - ``rwc_trigger_pipe``
+     - clk_core
+     - two flop stages
+   * - wrappers
+     - ``rwc_sram_sp512x64``, ``rwc_sram_tp512x32``, ``rwc_clock_gate``,
+       ``rwc_sync``, ``rwc_reset_sync``
+     -
+     - the only modules that instantiate kit cells or macros
+
+``LANES`` (8 to 16) sets how many candidates the merger compares in one
+cycle. A crossing takes ceil(16 / ``LANES``) merge cycles.
+
+Crossing phase and the latency buffer
+-------------------------------------
+
+One crossing is three ``clk_core`` cycles. The input stage registers the
+candidate bus at the pins, clears the valid bit of masked sectors in a second
+register stage, and writes the 384-bit crossing into the six buffer macros
+in one cycle. The other two cycles of the crossing are free for reads. A
+write has priority over a read in the same cycle.
+
+Each written crossing gets a sequence number. The write address is the
+sequence number modulo 512. The sequence number and BCID of the newest
+written crossing are kept as one registered pair and change in the cycle in
+which the write reaches the macros. An accept sampled at edge t reads the
+pair as registered at edge t, which holds the crossing whose strobe was
+sampled at edge t-2 or earlier. The central address and the central BCID of
+an accept are both derived from this one pair, so they always name the same
+crossing.
+
+A saturating count of crossings written since the core reset (0 to 512)
+tells which buffer entries hold data written since then.
+
+Window reader
+-------------
+
+Accepts wait in an 8-entry queue as (L1 ID, central sequence number, central
+BCID). The reader takes the crossings of the head accept in the order C-1, C,
+C+1. For each crossing X it first decides whether X is held: X must not be
+later than the accept's newest crossing, must have been written since the
+core reset, and must be no more than 511 crossings old at the moment of the
+read or lookup. The age check and the read are made against one state of
+the write pointer, so a write that overwrites X before it is read makes X not
+held.
+
+For a held X the reader looks for a findable record whose tag equals X's
+buffer address. A hit raises the record's reference count. A miss allocates
+a free record and reads X from the buffer. Before that read, the reader makes
+sure that the merger holds X-1, reading it again for comparison only when the
+last crossing read was another one. The new record's flags are then always
+computed against its true predecessor, and its flags-valid bit says that X-1
+was still in the buffer. When no record is free, X is not held.
+
+The event (L1 ID, central BCID, three record numbers with their held bits,
+truncation flag) enters a 32-entry event queue in accept order. An accept
+taken while the event queue is full is discarded and counted.
+
+Records
+-------
+
+A record holds the surviving candidates of one crossing, at most 16, in two
+two-port 512x32 banks. Item k of record r is in bank k mod 2 at address
+8r + k/2. A stored word is the 23-bit candidate in bits 22 to 0 and the
+repeat flag in bit 23.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record table field
+     - bits
+     - meaning
+   * - tag
+     - 9
+     - buffer address of the crossing
+   * - findable
+     - 1
+     - the buffer entry still holds this crossing; cleared by the write
+       that overwrites it
+   * - flags-valid
+     - 1
+     - repeat flags were computed against the crossing just before
+   * - ready
+     - 1
+     - the compactor has written every item
+   * - count
+     - 4
+     - number of queued events that hold the record
+   * - items
+     - 5
+     - number of items
+   * - flagged
+     - 5
+     - number of items with the repeat flag
+
+A free record is found, marked and given a count of one in a single cycle,
+from a 64-bit free map. In every buffer write the write address is compared
+with all 64 tags, and a matching record loses its findable bit. It stays
+readable by the events that hold it and is freed when its count reaches
+zero. A record whose count has reached 15 is not found by a lookup, so a new
+one is allocated. A release and a reuse of one record in the same cycle leave
+the count unchanged.
+
+Merger and compactor
+--------------------
+
+The merger compares the position field (bits 22 to 12) of each valid
+candidate of X with the valid candidates of X-1 in the same sector and the
+two adjacent ones, around the ring of 16 sectors. A match sets the repeat
+flag. The compactor then writes the valid candidates of X in slot order, two
+per cycle, one into each bank, and stores the item and flagged counts in the
+table before it sets the ready bit. A full crossing takes 8 cycles, so a
+window of three new records takes 24 cycles, or 8 crossings.
+
+Packer
+------
+
+The packer takes the head of the event queue once every held record of the
+event is ready. It first computes the header count from the table, so that
+the header leaves before any item:
+
+   count = items(C-1) + items(C) - d(C) x flagged(C) + items(C+1) - d(C+1) x flagged(C+1)
+
+where d(X) is 1 when the record of X has valid flags and the event holds both
+X and X-1. The header is written to the output FIFO, followed by the items.
+Each item is the stored candidate with the crossing delta in bits 24 and 23.
+Items are read two at a time, one from each bank, and a repeat whose d(X) is
+1 is skipped.
+
+The packing loop keeps a residual of fewer than 32 bits. In each cycle it
+adds one item when the residual holds 7 bits or more, and two items
+otherwise, then sends the low 32 bits as one word. The funnel is therefore
+57 bits wide and the packer writes one word per cycle. A full event of 39
+words takes about 44 cycles with the header and record changes, against 47.9
+cycles for 16 crossings. After the last word the packer releases the
+event's records.
+
+Output FIFO and readout port
+----------------------------
+
+The output FIFO is one 512x32 two-port macro. Port A writes on
+``clk_core``, port B reads on ``clk_ro``. The pointers are Gray-coded and
+cross in three-stage synchronizers, one stage more than the reset
+synchronizers, so a clear brought over from the other side always arrives
+before the pointer change it causes.
+
+The FIFO read loop (pop decision, address flop, macro, capture flop) is
+longer than one cycle. The readout port therefore keeps an output buffer at
+least as deep as the loop and issues reads by credit, so one word leaves in
+every ``clk_ro`` cycle while words wait and ``ro_ready`` is high. The
+receiver needs 39 words per full event, which is 390 ns or 15.6 crossings at
+100 MHz.
+
+The port counts the words left in the current event from each header. When
+a core reset empties the FIFO in mid-event, the port drops what it holds,
+completes the event with filler words and sets bit 31 of the next header.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 8.3167 ns
+     - chip pad through the board jitter cleaner
+     - all but the readout side and the registers
+   * - ``clk_ro``
+     - 10 ns
+     - readout link FPGA, asynchronous
+     - FIFO read side, readout port
+   * - ``clk_apb``
+     - 50 ns
+     - slow-control bridge, asynchronous
+     - APB registers
+   * - ``scan_clk``
+     - 50 ns
+     - tester, on all three clock ports at once
+     - every flop, in scan shift only
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift``, ``test_mode``
+and ``scan_en`` are 1 and one clock, ``scan_clk``, is created on all three
+clock ports. Setup uncertainty is 3% of each period and hold uncertainty is
+50 ps.
+
+Only three kinds of signal cross between clocks: the FIFO's Gray pointers,
+the configuration (``clk_apb`` to ``clk_core``) and the counter copies
+(``clk_core`` to ``clk_apb``), each as held data with a toggle handshake,
+and the resets. Each crossing is bounded in the constraints by a maximum
+delay of one period of the receiving clock.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer. In ``test_mode`` the
+synchronizers are bypassed. The resets of the other domains that share
+state are brought in through two-stage synchronizers and act as synchronous
+clears: the readout reset in ``clk_core`` (FIFO write side, packer), the core
+reset in ``clk_ro`` (FIFO read side, readout port) and in ``clk_apb``
+(register access, configuration handshake), and the register reset in
+``clk_core`` (configuration copy and handshake). A synchronous clear keeps
+every flop of the running domain in step, which an asynchronous assertion
+brought across a clock boundary would not.
+
+The minimum reset length is 200 ns with all clocks running. The slowest
+receiver is a two-stage synchronizer on ``clk_apb``, which needs up to three
+of its 50 ns cycles to pass the reset, and the remaining cycle is margin.
+
+Configuration and counters
+--------------------------
+
+``LATENCY`` and ``SECTOR_MASK`` live on the register side. Each write, and
+the end of either the core or the register reset, starts a transfer of both
+values together to the core. The core ignores and counts accepts from its
+reset until the first transfer after it has landed, so accepts never use a
+configuration that differs from what the registers read back. The six
+counters live in the core and are copied to the register side by a second
+handshake that runs all the time.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_lb0`` to ``u_lb5``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - latency buffer, 64 bits of the 384-bit crossing each
+   * - ``u_rec0``, ``u_rec1``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - record banks, port A written by the compactor, port B read by the
+       packer
+   * - ``u_ofifo``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - output FIFO
+
+The macros' read data arrive 6.4 to 6.7 ns after the clock at the slow
+corner and their inputs need up to 1.03 ns of hold. Every macro output
+therefore goes straight into a flop at its pins, and every macro input comes
+straight from a flop. The bit-mask pins are tied high, the BIST pins low and
+the delay pins high in the wrappers.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long side east-west. The starting
+utilization is 53% of the core, counting macros and standard cells. The
+floorplan script computes the core from the synthesized area:
+
+   core area = (macro area + standard-cell area) / 0.53,
+   height = sqrt(core area / 2), width = 2 x height.
+
+The macros take 1.353 mm2. With the first synthesis the outline is set, and
+it is fixed at RTL freeze.
+
+We use three macro rows and two logic bands, so every macro faces logic and
+the wide buses enter between rows.
+
+- North row, flush with the north core edge: ``u_lb0``, ``u_lb1``,
+  ``u_lb2``, pins facing south.
+- Middle row: ``u_lb3``, ``u_lb4``, ``u_lb5``, pins facing north.
+- South row, flush with the south core edge: ``u_rec0``, ``u_rec1``,
+  ``u_ofifo``, pins facing north.
+- Band A lies between the north and middle rows. It holds the input stage at
+  its west end, the buffer's write and capture flops under each macro, the
+  window reader, the merger and the compactor. It takes the 397 candidate
+  pins on the west edge and the pins of six macros, so it is the taller band.
+- Band B lies between the middle and south rows. It holds the record table,
+  the packer, the FIFO write side, the trigger pass-through and the readout
+  port.
+- A gap of about 300 um in each row, at the same x, forms a north-south
+  spine for the north pins, the clock root and the compactor-to-record
+  traffic. The readout pins sit in the south row's gap beside ``u_ofifo``.
+
+Signals that must cross a macro row elsewhere use Metal5 and TopMetal1, which
+also carry the grid over the macros. Macro placement, pin placement and the
+grid are scripts that find macros and ports by name pattern.
+
+Power grid
+----------
+
+Metal1 rails feed the rows. Metal5 straps cross the macros' Metal4 supply
+pins and the logic bands. TopMetal1 straps run over the whole block and are
+its supply pins. TopMetal2 is never used, because it carries the chip grid.
+Static IR drop is judged with feed points where the chip's TopMetal2 grid
+lands on the TopMetal1 straps, given in the integration notes.
+
+Clock tree and skew schedule
+----------------------------
+
+``clk_core`` enters at the north end of the spine. Its trunk runs on
+TopMetal1 and Metal5 with double width and spacing to a root in band A and
+on to both bands. The insertion delay target is 2.7 ns at the slow corner.
+
+The schedule has one entry to start with: every macro clock pin is 1.1 ns
+early against the mean register arrival of its clock. The macro data inputs
+need 1.03 ns of hold at the slow corner. With the launching flop's derated
+clock-to-Q of 0.32 ns, 0.12 ns of variation on the unshared clock path and
+50 ps of uncertainty, 1.1 ns leaves about 0.2 ns of hold slack. Without it
+about 600 input pins would need delay cells, and the read path would keep
+only about 0.6 ns. Address and enable setup at the macro keep over 5 ns, and
+read-capture hold at the fast corner keeps over 1.5 ns.
+
+In ``scan_shift`` one clock reaches all three trees, so the ``clk_ro`` and
+``clk_apb`` roots are padded until their register means match ``clk_core``'s.
+Port registers and both trigger stages stay at zero offset. Further entries
+come only from timing reports, each with its reason.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+     - plan
+   * - macro read data to flop
+     - 8.32 less 6.7 and 0.25, plus 1.1 from the schedule
+     - capture flop at the pins
+   * - record allocation loop
+     - one cycle
+     - 64-bit find-first-free and mark, parallel tag compare
+   * - packer bit-offset loop
+     - one cycle
+     - offset add modulo 32 and a 57-bit funnel
+   * - candidate input
+     - 8.32 less 3.3 and 0.25
+     - input flops at the west end of band A
+   * - trigger pass-through
+     - 3.87 ns at each port hop, one cycle across the block
+     - stage 1 at the west edge, stage 2 at the east edge
+   * - readout ready
+     - 10 less 5.5 and 0.3
+     - ``ro_ready`` into flops and the output buffer's control only
+
+Placed timing with scan flops, clock gates, variation and uncertainty must
+be within about 5% of the period before the first full pass. Long paths are
+fixed in the RTL.
+
+Test
+----
+
+Scan uses eight chains, each within one clock domain: six on ``clk_core``,
+one on ``clk_ro`` and one on ``clk_apb``. No chain ends on a synchronizer's
+first stage. Clock gates are open while ``scan_en`` is high.
