@@ -1,0 +1,93 @@
+{
+  "top": "logrunner_rwc",
+  "files": [
+    "rtl/logrunner_rwc.v",
+    "rtl/rwc_apb_regs.v",
+    "rtl/rwc_clock_gate.v",
+    "rtl/rwc_compactor.v",
+    "rtl/rwc_input_stage.v",
+    "rtl/rwc_latency_buffer.v",
+    "rtl/rwc_merger.v",
+    "rtl/rwc_output_fifo.v",
+    "rtl/rwc_packer.v",
+    "rtl/rwc_queue.v",
+    "rtl/rwc_readout.v",
+    "rtl/rwc_record_banks.v",
+    "rtl/rwc_record_table.v",
+    "rtl/rwc_reset_sync.v",
+    "rtl/rwc_sram_sp512x64.v",
+    "rtl/rwc_sram_tp512x32.v",
+    "rtl/rwc_sync.v",
+    "rtl/rwc_trigger_pipe.v",
+    "rtl/rwc_window_reader.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.3167,
+      "target_ns": 8.3167
+    },
+    {
+      "port": "clk_ro",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ro_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "logrunner_rwc_tb",
+    "files": [
+      "model/rwc_model.sv",
+      "tb/logrunner_rwc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rwc_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_full_event_interval_crossings",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

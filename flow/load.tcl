@@ -1,0 +1,39 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros  {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# BUILD FOLDERS
+set results build/flow/results
+set reports build/flow/reports
+file mkdir $results $reports
+
+# Both corners are loaded so that repair sees slow setup and fast hold. The SRAM fast view is
+# characterized at -55 C against -40 C for the cells, the nearest that the kit ships.
+proc read_libraries {} {
+    global platform_dir sram_dir sram_macros
+    define_corners slow fast
+    read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+    foreach macro $sram_macros {
+        read_liberty -corner slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty -corner fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+    }
+}
+
+proc open_stage {odb} {
+    global platform_dir
+    read_libraries
+    read_db $odb
+    read_sdc sdc/func.sdc
+    source $platform_dir/setRC.tcl
+}
+
+proc stage_time {stage start} {
+    global reports
+    set seconds [expr {[clock seconds] - $start}]
+    set file [open $reports/${stage}_runtime.txt w]
+    puts $file "$stage $seconds s"
+    close $file
+    puts "STAGE $stage took $seconds s"
+}
