@@ -163,8 +163,8 @@ Candidates
 A crossing lasts three ``clk_core`` cycles (24.95 ns). The segment finder
 asserts ``cand_strobe`` for one cycle at the start of each crossing, with
 ``cand_data`` and ``cand_bcid`` valid in that cycle. Both are ignored in the
-other two cycles. A strobe sampled in either of the two cycles after a
-sampled strobe is ignored. A crossing without a strobe is not written and
+other two cycles. A strobe sampled in either of the two cycles after an
+accepted strobe is ignored. A crossing without a strobe is not written and
 does not count as a crossing anywhere below.
 
 Each slot carries one candidate and a valid bit:
@@ -351,7 +351,7 @@ are ignored on writes.
      - ``DROPPED``
      - RO
      - 0
-     - events abandoned by the packer after a readout reset
+     - events abandoned by the packer at a readout reset
 
 Counters are 32 bits and wrap. A counter read returns a copy taken in the
 core at most 2 us earlier. ``LATENCY`` and ``SECTOR_MASK`` are held on the
@@ -391,10 +391,10 @@ cycles, so every domain sees every reset.
        running.
    * - ``rst_ro_n``
      - Clears the readout port (``ro_valid`` low) and empties the output
-       FIFO on both sides. The packer abandons the event it is writing,
-       frees its records, counts it in ``DROPPED``, and starts the next
-       queued event with its header once the reset has ended. Queued events
-       are kept.
+       FIFO on both sides. The packer abandons the event it has taken from
+       the queue, whether or not its header was written, frees its records,
+       counts it in ``DROPPED``, and starts the next queued event with its
+       header once the reset has ended. Queued events are kept.
    * - ``rst_apb_n``
      - Sets the registers to their reset values. ``apb_pready``,
        ``apb_pslverr`` and ``apb_prdata`` are low during the reset.

@@ -71,9 +71,11 @@ module logrunner_rwc #(
 
     // FOREIGN RESETS
     // Each raw reset port is synchronized into the other domains and acts
-    // there as a synchronous clear. The synchronizers come out of their own
-    // reset at 0, so a domain sees the others in reset for two cycles after
-    // its own reset ends.
+    // there as a synchronous clear. These synchronizers have no reset of
+    // their own: a local reset would show the other domain in reset for two
+    // cycles after the local one ends, and the APB side would then refuse
+    // accesses to a core that is running. The clocks run during every
+    // reset, so the chains hold the port level long before it is used.
     wire ro_seen_core_n;
     wire apb_seen_core_n;
     wire core_seen_ro_n;
@@ -84,7 +86,7 @@ module logrunner_rwc #(
         .STAGES (2)
     ) u_sync_ro_to_core (
         .clk   (clk_core),
-        .rst_n (core_rst_n),
+        .rst_n (1'b1),
         .d     (rst_ro_n),
         .q     (ro_seen_core_n)
     );
@@ -94,7 +96,7 @@ module logrunner_rwc #(
         .STAGES (2)
     ) u_sync_apb_to_core (
         .clk   (clk_core),
-        .rst_n (core_rst_n),
+        .rst_n (1'b1),
         .d     (rst_apb_n),
         .q     (apb_seen_core_n)
     );
@@ -104,7 +106,7 @@ module logrunner_rwc #(
         .STAGES (2)
     ) u_sync_core_to_ro (
         .clk   (clk_ro),
-        .rst_n (ro_rst_n),
+        .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (core_seen_ro_n)
     );
@@ -114,7 +116,7 @@ module logrunner_rwc #(
         .STAGES (2)
     ) u_sync_core_to_apb (
         .clk   (clk_apb),
-        .rst_n (apb_rst_n),
+        .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (core_seen_apb_n)
     );

@@ -211,6 +211,9 @@ module rwc_packer (
     wire       fetch_second    = ({1'b0, fetch_pair, 1'b0} + 5'd1) < fetch_items;
     wire       fetch_empty     = (fetch_items == 5'd0);
 
+    // A readout reset drops the event in progress, even one whose header is
+    // still waiting, because its first records may already be released. The
+    // records still held are then freed one per cycle.
     wire abandon_start = active & ~abandon & wclear;
     wire fetch_run     = active & ~abandon & ~wclear & ~fetch_done;
     wire issue_read    = fetch_run & ~fetch_empty & fetch_room;
@@ -283,8 +286,8 @@ module rwc_packer (
     wire [24:0] queue_item1     = queue_flat[25*queue_read_next +: 25];
 
     // BIT FUNNEL
-    // A residue of 7 bits or more plus one item fills a word; below that two
-    // items are taken. The residue then stays within 0 to 24 bits.
+    // A residue of 7 bits or more plus one item fills a word. Below that two
+    // items are taken, so the residue stays within 0 to 24 bits.
     wire       funnel_run = active & ~abandon & ~wclear & ~header_pending & ~stall;
     wire       short      = (residue_bits < 5'd7);
     wire [1:0] need       = (remaining == 6'd0) ? 2'd0 :

@@ -46,13 +46,13 @@ module rwc_record_table (
     // FIRST FREE ENTRY
     // Two-level priority keeps the allocation loop short: a prefix inside
     // each group of eight, then a prefix over the group-full bits.
-    wire [7:0]  group_full;
+    wire [6:0]  group_full;                // no entry looks past group 6
     wire [63:0] first_free;
 
     genvar group;
     genvar entry;
     generate
-        for (group = 0; group < 8; group = group + 1) begin : g_group
+        for (group = 0; group < 7; group = group + 1) begin : g_group
             assign group_full[group] = &used[8*group+7:8*group];
         end
 
@@ -75,8 +75,6 @@ module rwc_record_table (
             assign first_free[entry] = ~used[entry] & lower_entries_used & lower_groups_full;
         end
     endgenerate
-
-    assign free = ~&group_full;
 
     // TAG COMPARES
     wire [63:0] tag_match;                // findable record of lookup_tag
@@ -115,6 +113,8 @@ module rwc_record_table (
     wire new_findable = ~(write_en & (write_addr == lookup_tag));
 
     // ENTRIES
+    wire [63:0] used_next;
+
     generate
         for (entry = 0; entry < 64; entry = entry + 1) begin : g_entry
             localparam [5:0] NUMBER = entry;
@@ -132,9 +132,13 @@ module rwc_record_table (
             wire reuse_here    = lookup_en & hit_vector[entry];
             wire release_here  = release_en & (release_index == NUMBER);
             wire complete_here = complete_en & (complete_index == NUMBER);
+            wire last_release  = release_here & ~reuse_here & (count == 4'd1);
+
+            assign used_next[entry] = allocate_here | (used_bit & ~last_release);
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
+                    used_bit        <= 1'b0;
                     tag             <= 9'd0;
                     findable_bit    <= 1'b0;
                     flags_valid_bit <= 1'b0;
@@ -142,19 +146,15 @@ module rwc_record_table (
                     count           <= 4'd0;
                     items           <= 5'd0;
                     flagged         <= 5'd0;
-                    used_bit        <= 1'b0;
                 end else begin
                     // holders
-                    if (allocate_here) begin
-                        count       <= 4'd1;
-                        used_bit    <= 1'b1;
-                    end else if (reuse_here && !release_here) begin
+                    used_bit <= used_next[entry];
+                    if (allocate_here)
+                        count <= 4'd1;
+                    else if (reuse_here && !release_here)
                         count <= count + 4'd1;
-                    end else if (release_here && !reuse_here) begin
+                    else if (release_here && !reuse_here)
                         count <= count - 4'd1;
-                        if (count == 4'd1)
-                            used_bit <= 1'b0;
-                    end
 
                     // identity
                     if (allocate_here) begin
@@ -191,6 +191,19 @@ module rwc_record_table (
             assign saturated[entry]           = (count == 4'd15);
         end
     endgenerate
+
+    // The free flag is registered from the next free map, which keeps the
+    // allocation decision off the find-first path.
+    reg free_flag;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            free_flag <= 1'b1;
+        else
+            free_flag <= ~&used_next;
+    end
+
+    assign free = free_flag;
 
     // PACKER READ PORT
     assign read_items       = items_flat[5*read_index +: 5];

@@ -59,6 +59,7 @@ module rwc_window_reader #(
     localparam PREVIOUS = 3'd2;
     localparam READ     = 3'd3;
     localparam PUSH     = 3'd4;
+    localparam SETUP    = 3'd5;
 
     reg [2:0] state;
 
@@ -104,7 +105,7 @@ module rwc_window_reader #(
         end
     end
 
-    // one LHC orbit is 3564 crossings
+    // BCID modulo 3564
     wire [11:0] bcid_up   = central_difference[11:0] + 12'd3564;
     wire [11:0] bcid_down = central_difference[11:0] - 12'd3564;
     wire [11:0] central_bcid = central_difference[12] ? bcid_up :
@@ -152,6 +153,7 @@ module rwc_window_reader #(
     reg [1:0]  step;                      // 0, 1, 2 for C-1, C, C+1
     reg [11:0] event_id;
     reg [11:0] event_bcid;
+    reg [15:0] central;
     reg        last_allowed;
     reg        trunc;
     reg [2:0]  held;
@@ -167,6 +169,15 @@ module rwc_window_reader #(
     // the read address means no later write can slip in before the read.
     reg [15:0] distance;
     reg [10:0] last_distance;             // same for the last crossing read, 2047 = none
+
+    // The write strobe and the step decision arrive late in the cycle, so
+    // every candidate value is computed from registers and the late signals
+    // only select. The select is written as an AND-OR so that synthesis does
+    // not share one adder behind a multiplexer.
+    wire [15:0] start_distance      = issued_seq - central + 16'd1;
+    wire [15:0] start_distance_more = issued_seq - central + 16'd2;
+    wire [15:0] distance_less       = distance - 16'd1;
+    wire [15:0] distance_more       = distance + 16'd1;
 
     wire in_range           = (distance[15:10] == 6'd0);
     wire available          = in_range & (distance[9:0] <= issued_count);
@@ -187,6 +198,18 @@ module rwc_window_reader #(
     wire read_go       = (state == READ) & available & free & port_free & (credits != 2'd0);
     wire step_done     = try_skip | try_hit | read_skip | read_go;
 
+    // distance to X
+    wire setup     = (state == SETUP);
+    wire stepping  = ~setup & step_done & (step != 2'd2);
+    wire keeping   = ~setup & ~stepping;
+
+    wire [15:0] distance_next = ({16{setup & ~write_issue}}     & start_distance)
+                              | ({16{setup & write_issue}}      & start_distance_more)
+                              | ({16{stepping & ~write_issue}}  & distance_less)
+                              | ({16{stepping & write_issue}}   & distance)
+                              | ({16{keeping & ~write_issue}}   & distance)
+                              | ({16{keeping & write_issue}}    & distance_more);
+
     assign allocate_en          = read_go;
     assign allocate_flags_valid = flags_valid;
 
@@ -200,6 +223,7 @@ module rwc_window_reader #(
             step          <= 2'd0;
             event_id      <= 12'd0;
             event_bcid    <= 12'd0;
+            central       <= 16'd0;
             last_allowed  <= 1'b0;
             trunc         <= 1'b0;
             held          <= 3'd0;
@@ -208,26 +232,25 @@ module rwc_window_reader #(
             flags_valid   <= 1'b0;
             distance      <= 16'd0;
         end else begin
-            // distance to X
-            if (start)
-                distance <= issued_seq - head_seq + 16'd1 + {15'd0, write_issue};
-            else if (step_done && step != 2'd2)
-                distance <= distance - 16'd1 + {15'd0, write_issue};
-            else
-                distance <= distance + {15'd0, write_issue};
+            distance <= distance_next;
 
             case (state)
                 IDLE: begin
                     if (start) begin
-                        event_id      <= head_id;
-                        event_bcid    <= head_bcid;
-                        last_allowed  <= head_last;
-                        trunc         <= 1'b0;
-                        held          <= 3'd0;
-                        step          <= 2'd0;
-                        crossing_addr <= head_seq[8:0] - 9'd1;
-                        state         <= TRY;
+                        event_id     <= head_id;
+                        event_bcid   <= head_bcid;
+                        central      <= head_seq;
+                        last_allowed <= head_last;
+                        trunc        <= 1'b0;
+                        held         <= 3'd0;
+                        step         <= 2'd0;
+                        state        <= SETUP;
                     end
+                end
+
+                SETUP: begin
+                    crossing_addr <= central[8:0] - 9'd1;
+                    state         <= TRY;
                 end
 
                 TRY: begin
