@@ -5,6 +5,7 @@
     "rtl/rwc_apb_regs.v",
     "rtl/rwc_clock_gate.v",
     "rtl/rwc_compactor.v",
+    "rtl/rwc_counter.v",
     "rtl/rwc_input_stage.v",
     "rtl/rwc_latency_buffer.v",
     "rtl/rwc_merger.v",

@@ -271,30 +271,54 @@ module rwc_apb_regs (
     assign cfg_valid       = core_config_valid;
 
     // CORE SIDE COUNTERS
-    reg  [31:0] accept_count;
-    reg  [31:0] ignored_count;
-    reg  [31:0] lost_count;
-    reg  [31:0] event_count;
-    reg  [31:0] truncated_count;
-    reg  [31:0] dropped_count;
+    wire [31:0] accept_count;
+    wire [31:0] ignored_count;
+    wire [31:0] lost_count;
+    wire [31:0] event_count;
+    wire [31:0] truncated_count;
+    wire [31:0] dropped_count;
 
-    always @(posedge cclk or negedge crst_n) begin
-        if (!crst_n) begin
-            accept_count    <= 32'd0;
-            ignored_count   <= 32'd0;
-            lost_count      <= 32'd0;
-            event_count     <= 32'd0;
-            truncated_count <= 32'd0;
-            dropped_count   <= 32'd0;
-        end else begin
-            accept_count    <= accept_count + {31'd0, cnt_accept};
-            ignored_count   <= ignored_count + {31'd0, cnt_ignored};
-            lost_count      <= lost_count + {31'd0, cnt_lost};
-            event_count     <= event_count + {31'd0, cnt_event};
-            truncated_count <= truncated_count + {31'd0, cnt_truncated};
-            dropped_count   <= dropped_count + {31'd0, cnt_dropped};
-        end
-    end
+    rwc_counter u_accept_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_accept),
+        .value (accept_count)
+    );
+
+    rwc_counter u_ignored_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_ignored),
+        .value (ignored_count)
+    );
+
+    rwc_counter u_lost_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_lost),
+        .value (lost_count)
+    );
+
+    rwc_counter u_event_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_event),
+        .value (event_count)
+    );
+
+    rwc_counter u_truncated_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_truncated),
+        .value (truncated_count)
+    );
+
+    rwc_counter u_dropped_counter (
+        .clk   (cclk),
+        .rst_n (crst_n),
+        .pulse (cnt_dropped),
+        .value (dropped_count)
+    );
 
     // CORE SIDE SNAPSHOT
     wire snapshot_start;
