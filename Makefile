@@ -13,7 +13,7 @@ REPORTS  := $(FLOW)/reports
 STAMPS   := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_splash -threads 8
 
-.PHONY: synth floorplan scan pdn place check-floorplan early FORCE
+.PHONY: synth floorplan scan pdn place check-floorplan early bench mutants fourstate ci FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -78,3 +78,19 @@ SIGNOFF_CONFIG ?= signoff/logrunner_rwc.toml
 
 early: $(RESULTS)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/5_place.odb
+
+# FUNCTION
+# Each signoff run gets its own folder, because a run empties the folder it writes to.
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+fourstate:
+	bash scripts/fourstate_reset.sh
+
+# CONTINUOUS INTEGRATION
+# Bench and mutants, the four-state reset run, the flow through placement with its floorplan
+# check, and the early constraint check on the placed database.
+ci: bench mutants fourstate check-floorplan early

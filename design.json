@@ -67,8 +67,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=overlap +seed=2",
+      "+test=phase +seed=3",
+      "+test=registers +seed=4",
+      "+test=pool +seed=5",
+      "+test=overwrite +seed=6",
+      "+test=resets +seed=7",
+      "+test=reset_words +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11 +resets=1",
+      "+test=random +seed=12 +resets=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rwc_model.sv",
