@@ -34,7 +34,7 @@ First review
      - high
      - Every buffer write clears the findable bit of a record with the same
        tag. The record stays readable and is freed by its count.
-     - ``test=backpressure``
+     - ``test=pool`` (``ro_ready`` low for 20 us while accepts run)
    * - DR3
      - A readout reset alone while the packer has written 20 of 39 words
        lets the packer resume at word 21, and a core reset alone after 11
@@ -43,14 +43,15 @@ First review
      - After a readout reset the packer drops the event and restarts at the
        next header. After a core reset the readout port fills the event and
        flags it in the next header.
-     - ``test=reset_ro``, ``test=reset_core``
+     - ``test=reset_words`` (each reset alone at every word position)
    * - DR4
      - Latency 100 and an accept 10 crossings after a core reset read
        entries not written since the reset.
      - high
      - A saturating count of crossings written since the reset. An older
        crossing is not held.
-     - ``test=reset_core``; four-state reset simulation
+     - ``test=resets`` (accepts right after a core reset); four-state
+       reset simulation
    * - DR5
      - Two APB writes, then a core reset alone: the core's copy returns to
        its reset value while the registers read back the written one. An
@@ -60,7 +61,8 @@ First review
        configuration is sent again and accepts are ignored and counted until
        it lands. Core-backed registers answer with an error during a core
        reset.
-     - ``test=reset_apb``
+     - ``test=resets`` (core and register resets alone, then read-back
+       and traffic)
    * - DR6
      - Latency raised from 100 to 102 between accepts one crossing apart.
        The second window's middle crossing reuses a record whose flags were
@@ -70,7 +72,8 @@ First review
      - Flags-valid bit per record, and flags always computed against the
        crossing just before. A repeat is dropped only when the event holds
        both crossings.
-     - ``test=config``
+     - ``test=registers`` (latency raised under traffic, latencies 0 to 2
+       and 509 to 511)
    * - DR7
      - Newest crossing at address 100 with BCID 2000 and latency 400: by
        pointer convention and accept phase the reader fetches BCID 1601
@@ -78,7 +81,8 @@ First review
      - medium
      - The newest crossing's address and BCID are one registered pair, and
        both central values come from it.
-     - ``test=phase``
+     - ``test=phase`` (accepts in each cycle of a crossing, latency 400,
+       BCID wrap)
    * - DR8
      - Macro clocks 0.8 ns early leave -0.08 ns of hold on about 480 macro
        data pins at the slow corner.
@@ -118,7 +122,7 @@ Second review
      - A crossing is held only if it is no more than 511 crossings old at
        its read or lookup, judged against the same write pointer state as
        the read.
-     - ``test=backpressure``
+     - ``test=overwrite`` (latency 480, accepts every 3 crossings)
    * - SR2
      - Accept B centred one crossing after accept A reuses A's records for
        its first two crossings and reads only its last one. That crossing's
@@ -136,14 +140,14 @@ Second review
      - high
      - Foreign resets pass a two-stage synchronizer and act as synchronous
        clears. FIFO pointers have three synchronizer stages.
-     - ``test=reset_all`` (reset moment swept across clock transfers)
+     - ``test=reset_sweep`` (reset moment swept across clock transfers)
    * - SR4
      - A core reset in mid-event leads the readout port to fill the event
        with filler words, which the receiver decodes as candidates, and
        nothing in the stream marks the event as bad.
      - medium
      - The readout port sets bit 31 of the next header.
-     - ``test=reset_core``
+     - ``test=reset_words`` (core reset at every word position)
    * - SR5
      - With ``ro_ready`` held low the event queue fills, and an accept that
        finds it full has nowhere to keep its L1 ID and BCID for a truncated
@@ -152,7 +156,7 @@ Second review
      - Queue depths are specified (8 accepts, 32 events). An accept at a
        full queue is discarded and counted in ``LOST``; queued events stay
        intact and the receiver sees a gap in L1 IDs.
-     - ``test=backpressure``
+     - ``test=pool`` (event queue full, ``LOST`` and the L1 ID gap)
    * - SR6
      - The candidate's fields, the source of its sector and whether the end
        sectors are adjacent were not defined, so the repeat rule could

@@ -353,8 +353,12 @@ are ignored on writes.
      - 0
      - events abandoned by the packer at a readout reset
 
-Counters are 32 bits and wrap. A counter read returns a copy taken in the
-core at most 2 us earlier. ``LATENCY`` and ``SECTOR_MASK`` are held on the
+Counters are 32 bits and wrap. They live in the core, so only a core reset
+clears them. A counter read returns a copy taken in the core at most 2 us
+earlier. When the block is quiet, every accept is in exactly one of
+``IGNORED``, ``LOST`` and ``EVENTS``, except an event dropped at a readout
+reset before its header was written, which is in ``DROPPED`` alone. An event
+dropped after its header counts in both ``EVENTS`` and ``DROPPED``. ``LATENCY`` and ``SECTOR_MASK`` are held on the
 register side and copied to the core after every write and after every
 reset. An accept sampled more than 2 us after the write's access phase uses
 the new values. Both values reach the core together. Two writes to the same
@@ -400,8 +404,8 @@ cycles, so every domain sees every reset.
        ``apb_pslverr`` and ``apb_prdata`` are low during the reset.
    * - ``rst_core_n`` or ``rst_apb_n``
      - When either ends, both configuration registers are copied to the core
-       again. Until that copy lands, the core ignores accepts and counts
-       them in ``IGNORED``.
+       again, within 2 us of the later release. Until that copy lands, the
+       core ignores accepts and counts them in ``IGNORED``.
 
 No port takes a transfer while the logic behind it is in reset. Candidates,
 strobes and accepts sampled before the core's synchronized reset has ended

@@ -1,0 +1,94 @@
+Logrunner-RWC integration notes
+===============================
+
+Logrunner-RWC is delivered as one flat hard macro, ``logrunner_rwc``, for
+placement in the chip's trigger readout region between the segment finder
+(west) and the trigger serializers (east). These notes give what the chip
+needs from the block and what the block needs from the chip. Ports and
+registers are specified in the interface document.
+
+Outline and pins
+----------------
+
+The outline is a 2:1 rectangle, long side east-west. The current figures come
+from the placement run recorded under ``runs/place``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2761.44 x 1383.48 um
+   * - core
+     - 2751.84 x 1375.92 um
+   * - routing layers
+     - Metal1 to TopMetal1
+   * - supply pins
+     - VDD and VSS on TopMetal1 straps
+
+The outline is fixed at RTL freeze. Until then it follows the synthesized
+area at 53% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west, upper logic band
+     - ``cand_data``, ``cand_bcid``, ``cand_strobe``
+     - Metal3
+   * - west, lower logic band
+     - ``trig_in``
+     - Metal3
+   * - east, upper logic band
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal3
+   * - east, lower logic band
+     - ``trig_out``
+     - Metal3
+   * - north, spine
+     - ``clk_core``, ``rst_core_n``, ``l1a_accept``, ``l1a_id``,
+       ``clk_apb``, ``rst_apb_n``, APB
+     - Metal4
+   * - south, beside the output FIFO
+     - ``clk_ro``, ``rst_ro_n``, ``ro_ready``, ``ro_valid``, ``ro_data``
+     - Metal4
+
+The floorplan script writes the exact pin order to
+``build/flow/results/pin_order.tcl``, which is part of the hand-off.
+
+Timing at the boundary
+----------------------
+
+Port budgets count from the mean clock arrival at the block's registers, and
+are those of the specification: candidates 3.3 ns, trigger bus 4.2 ns in and
+out, L1 inputs 3.7 ns, APB 20 ns in and out, ``ro_data`` and ``ro_valid``
+5.0 ns, ``ro_ready`` 5.5 ns. The trigger bus passes in exactly two
+``clk_core`` cycles from pin to pin. The block is timed with a
+``sg13g2_buf_4`` driving each input and 10 fF on each output.
+
+``clk_ro`` and ``clk_apb`` are asynchronous to ``clk_core``. The chip must
+not time paths between them through the block. Inside, every crossing is
+bounded by a maximum delay.
+
+Clocks, resets and test
+-----------------------
+
+Each reset is asynchronous, active low, and must be held for at least 200 ns
+with all three clocks running. In scan shift the tester drives one scan clock
+on all three clock ports, with ``test_mode`` and ``scan_en`` high. Eight
+chains run from ``scan_in[k]`` to ``scan_out[k]``. In functional mode
+``test_mode`` and ``scan_en`` must be tied low by the chip's test controller.
+
+Power
+-----
+
+The block takes one supply pair. TopMetal1 straps run north-south over the
+whole block and are its supply pins. The chip's TopMetal2 grid, which runs
+east-west, connects to them by TopVia2 where the two cross. The block draws
+nothing on TopMetal2. Static IR drop inside the block is judged with feed
+points at those crossings. The chip's own drop down to TopMetal1 adds to the
+block's, so the specification's 3% limit is shared out between the two
+levels.

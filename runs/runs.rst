@@ -1,0 +1,60 @@
+Runs
+====
+
+One line per run that decided something. Slack is at the slow corner in
+``func`` with ideal clocks (no tree yet), 5% OCV and the specification's
+uncertainty. "Placed" uses placement parasitics, "routed est." a trial global
+route. Area is standard-cell area without the macros (1,352,565 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``synth/lanes``
+     - bac32f1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 649,207
+   * - ``place`` first pass, ABC buffers kept
+     - bac32f1
+     - placement
+     - -2.432
+     - -1442.5
+     - not read
+     - not run
+     - not run
+     - 845,050
+   * - ``place`` ABC buffers removed, repair_timing
+     - bac32f1
+     - placement
+     - -0.169 (routed est. -1.050)
+     - -3.2 (routed est. -159.8)
+     - -0.305 at fast
+     - none
+     - not run
+     - 805,537
+   * - ``place`` after the allocation-flag change
+     - 5a4127d
+     - placement
+     - -2.053 (routed est. -2.230)
+     - -49.8 (routed est. -134.4)
+     - -0.306 at fast
+     - none
+     - not run
+     - 811,333
+
+Hold is read with ideal clocks and is the SRAM data-input hold that the
+macro clock offset of the skew schedule covers once the tree is built. No run
+has reached routing, so there is no DRC count yet.
