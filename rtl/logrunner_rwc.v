@@ -323,7 +323,7 @@ module logrunner_rwc #(
     );
 
     // RECORDS
-    wire [5:0]  table_index;
+    wire [63:0] table_select;
     wire [4:0]  table_items;
     wire [4:0]  table_flagged;
     wire        table_flags_valid;
@@ -352,7 +352,7 @@ module logrunner_rwc #(
         .complete_index       (complete_index),
         .complete_items       (complete_items),
         .complete_flagged     (complete_flagged),
-        .read_index           (table_index),
+        .read_select          (table_select),
         .read_items           (table_items),
         .read_flagged         (table_flagged),
         .read_flags_valid     (table_flags_valid),
@@ -403,7 +403,7 @@ module logrunner_rwc #(
         .event_valid       (~event_empty),
         .event_data        (event_head),
         .event_pop         (event_pop),
-        .table_index       (table_index),
+        .table_select      (table_select),
         .table_items       (table_items),
         .table_flagged     (table_flagged),
         .table_flags_valid (table_flags_valid),

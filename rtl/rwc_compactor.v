@@ -54,6 +54,7 @@ module rwc_compactor (
     reg [2:0]   pair;
     reg [4:0]   items;
     reg [4:0]   flagged;
+    reg         last;                     // the current pair is the record's last
     reg [383:0] data;
     wire        finishing;
     wire        data_clk;
@@ -71,24 +72,42 @@ module rwc_compactor (
         data <= merged_data;
 
     // FIRST TWO REMAINING CANDIDATES
-    wire [15:0] below_one;                // a remaining candidate in a lower slot
-    wire [15:0] below_two;                // two of them
-    wire [15:0] first;
-    wire [15:0] second;
-
-    generate
-        for (sector = 0; sector < 16; sector = sector + 1) begin : g_order
-            if (sector == 0) begin : g_lowest
-                assign below_one[sector] = 1'b0;
-                assign below_two[sector] = 1'b0;
-            end else begin : g_higher
-                assign below_one[sector] = |remain[sector-1:0];
-                assign below_two[sector] = |(remain[sector-1:0] & below_one[sector-1:0]);
+    // Both are kept as registered one-hot sets. The next pair is found for a
+    // new record and for the next step in parallel, and the take selects.
+    function [31:0] lowest_two;           // {second, first}
+        input [15:0] set;
+        integer    position;
+        reg [15:0] lower;
+        reg [15:0] below_one;
+        reg [15:0] below_two;
+        begin
+            for (position = 0; position < 16; position = position + 1) begin
+                lower               = (16'd1 << position) - 16'd1;
+                below_one[position] = |(set & lower);
+                below_two[position] = |(set & below_one & lower);
             end
-            assign first[sector]  = remain[sector] & ~below_one[sector];
-            assign second[sector] = remain[sector] & below_one[sector] & ~below_two[sector];
+            lowest_two = {set & below_one & ~below_two, set & ~below_one};
         end
-    endgenerate
+    endfunction
+
+    reg  [15:0] first;
+    reg  [15:0] second;
+    wire [15:0] remain_next = remain & ~first & ~second;
+    wire [31:0] pair_taken  = lowest_two(merged_present);
+    wire [31:0] pair_next   = lowest_two(remain_next);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first  <= 16'd0;
+            second <= 16'd0;
+        end else if (merged_take) begin
+            first  <= pair_taken[15:0];
+            second <= pair_taken[31:16];
+        end else if (active) begin
+            first  <= pair_next[15:0];
+            second <= pair_next[31:16];
+        end
+    end
 
     reg [23:0] word0;
     reg [23:0] word1;
@@ -103,9 +122,11 @@ module rwc_compactor (
         end
     end
 
-    wire [15:0] remain_next = remain & ~first & ~second;
+    // The last pair is flagged a cycle ahead, so the take of the next record
+    // starts from flops.
+    wire [4:0] merged_items = population(merged_present);
 
-    assign finishing = active & (remain_next == 16'd0);
+    assign finishing = active & last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,22 +137,32 @@ module rwc_compactor (
             pair    <= 3'd0;
             items   <= 5'd0;
             flagged <= 5'd0;
+            last    <= 1'b0;
         end else if (merged_take) begin
             active  <= 1'b1;
             remain  <= merged_present;
             flags   <= merged_flags & merged_present;
             record  <= merged_record;
             pair    <= 3'd0;
-            items   <= population(merged_present);
+            items   <= merged_items;
             flagged <= population(merged_flags & merged_present);
+            last    <= (merged_items <= 5'd2);
         end else if (active) begin
             active <= ~finishing;
             remain <= remain_next;
             pair   <= pair + 3'd1;
+            last   <= ({1'b0, pair, 1'b0} + 5'd4 >= items);
         end
     end
 
-    // BANK WRITE FLOPS
+    // BANK WRITE PIPELINE
+    // The words are registered here first and again in the flops at the bank
+    // inputs, which sit at the far macro row.
+    reg        word_write0;
+    reg        word_write1;
+    reg [8:0]  word_addr;
+    reg [23:0] word_data0;
+    reg [23:0] word_data1;
     reg        write0;
     reg        write1;
     reg [8:0]  write_addr;
@@ -140,18 +171,25 @@ module rwc_compactor (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write0 <= 1'b0;
-            write1 <= 1'b0;
+            word_write0 <= 1'b0;
+            word_write1 <= 1'b0;
+            write0      <= 1'b0;
+            write1      <= 1'b0;
         end else begin
-            write0 <= active & (|first);
-            write1 <= active & (|second);
+            word_write0 <= active & (|first);
+            word_write1 <= active & (|second);
+            write0      <= word_write0;
+            write1      <= word_write1;
         end
     end
 
     always @(posedge clk) begin
-        write_addr  <= {record, pair};
-        write_data0 <= word0;
-        write_data1 <= word1;
+        word_addr   <= {record, pair};
+        word_data0  <= word0;
+        word_data1  <= word1;
+        write_addr  <= word_addr;
+        write_data0 <= word_data0;
+        write_data1 <= word_data1;
     end
 
     assign bank_write0 = write0;
@@ -161,6 +199,12 @@ module rwc_compactor (
     assign bank_data1  = {8'd0, write_data1};
 
     // COMPLETION
+    // Completion follows the words through both write stages, so the ready
+    // bit is never set before the last words are in the banks.
+    reg       finished;
+    reg [5:0] finished_record;
+    reg [4:0] finished_items;
+    reg [4:0] finished_flagged;
     reg       done;
     reg [5:0] done_record;
     reg [4:0] done_items;
@@ -168,15 +212,23 @@ module rwc_compactor (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            done         <= 1'b0;
-            done_record  <= 6'd0;
-            done_items   <= 5'd0;
-            done_flagged <= 5'd0;
+            finished         <= 1'b0;
+            finished_record  <= 6'd0;
+            finished_items   <= 5'd0;
+            finished_flagged <= 5'd0;
+            done             <= 1'b0;
+            done_record      <= 6'd0;
+            done_items       <= 5'd0;
+            done_flagged     <= 5'd0;
         end else begin
-            done         <= finishing;
-            done_record  <= record;
-            done_items   <= items;
-            done_flagged <= flagged;
+            finished         <= finishing;
+            finished_record  <= record;
+            finished_items   <= items;
+            finished_flagged <= flagged;
+            done             <= finished;
+            done_record      <= finished_record;
+            done_items       <= finished_items;
+            done_flagged     <= finished_flagged;
         end
     end
 

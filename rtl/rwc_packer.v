@@ -11,7 +11,7 @@ module rwc_packer (
     output        event_pop,
 
     // record table
-    output [5:0]  table_index,
+    output [63:0] table_select,           // one-hot
     input  [4:0]  table_items,
     input  [4:0]  table_flagged,
     input         table_flags_valid,
@@ -42,6 +42,19 @@ module rwc_packer (
     localparam PREP_COUNT = 3'd3;
     localparam PREP_DONE  = 3'd4;
 
+    // READOUT RESET COPY
+    // The packer acts on its own copy of the clear, one cycle after the FIFO
+    // write side, as if the reset had arrived a cycle later. A word that the
+    // FIFO refuses in that cycle would have been emptied from it anyway.
+    reg clear;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            clear <= 1'b0;
+        else
+            clear <= wclear;
+    end
+
     // PREPARATION STAGE
     // The header needs the emitted item count before any item is read, so
     // the next event is taken from the queue and counted while the current
@@ -58,6 +71,7 @@ module rwc_packer (
     reg [1:0]  prep_flags_valid;
     reg [5:0]  prep_count;
     reg [1:0]  prep_drop;
+    reg [63:0] prep_select;               // record read from the table in this cycle
 
     wire take_event;
 
@@ -69,9 +83,8 @@ module rwc_packer (
                    & (~prep_held[1] | table_ready[prep_record1])
                    & (~prep_held[2] | table_ready[prep_record2]);
 
-    assign event_pop   = (prep_state == PREP_EMPTY) & event_valid;
-    assign table_index = (prep_step == 2'd0) ? prep_record0 :
-                         (prep_step == 2'd1) ? prep_record1 : prep_record2;
+    assign event_pop    = (prep_state == PREP_EMPTY) & event_valid;
+    assign table_select = prep_select;
 
     wire       read_held     = prep_held[prep_step];
     wire [4:0] read_items    = read_held ? table_items : 5'd0;
@@ -98,21 +111,24 @@ module rwc_packer (
             prep_flags_valid <= 2'd0;
             prep_count       <= 6'd0;
             prep_drop        <= 2'd0;
+            prep_select      <= 64'd0;
         end else begin
             case (prep_state)
+                // The head is copied in every empty cycle, so that only the
+                // state waits for the queue's empty flag.
                 PREP_EMPTY: begin
-                    if (event_valid) begin
-                        prep_l1id    <= event_data[45:34];
-                        prep_bcid    <= event_data[33:22];
-                        prep_trunc   <= event_data[21];
-                        prep_held    <= event_data[20:18];
-                        prep_records <= event_data[17:0];
-                        prep_state   <= PREP_WAIT;
-                    end
+                    prep_l1id    <= event_data[45:34];
+                    prep_bcid    <= event_data[33:22];
+                    prep_trunc   <= event_data[21];
+                    prep_held    <= event_data[20:18];
+                    prep_records <= event_data[17:0];
+                    if (event_valid)
+                        prep_state <= PREP_WAIT;
                 end
 
                 PREP_WAIT: begin
-                    prep_step <= 2'd0;
+                    prep_step   <= 2'd0;
+                    prep_select <= 64'd1 << prep_record0;
                     if (all_ready)
                         prep_state <= PREP_READ;
                 end
@@ -133,7 +149,8 @@ module rwc_packer (
                             prep_flags_valid[1] <= table_flags_valid;
                         end
                     endcase
-                    prep_step <= prep_step + 2'd1;
+                    prep_step   <= prep_step + 2'd1;
+                    prep_select <= 64'd1 << ((prep_step == 2'd0) ? prep_record1 : prep_record2);
                     if (prep_step == 2'd2)
                         prep_state <= PREP_COUNT;
                 end
@@ -170,6 +187,9 @@ module rwc_packer (
     reg [5:0]  remaining;                 // items not yet packed
     reg [24:0] residue;
     reg [4:0]  residue_bits;              // 0 to 24
+    reg        residue_empty;             // residue_bits is 0
+    reg        residue_short;             // below 7
+    reg        residue_fits;              // 7 or below
 
     reg        out_valid;
     reg [31:0] out_word;
@@ -214,16 +234,30 @@ module rwc_packer (
     // A readout reset drops the event in progress, even one whose header is
     // still waiting, because its first records may already be released. The
     // records still held are then freed one per cycle.
-    wire abandon_start = active & ~abandon & wclear;
-    wire fetch_run     = active & ~abandon & ~wclear & ~fetch_done;
+    wire abandon_start = active & ~abandon & clear;
+    wire fetch_run     = active & ~abandon & ~clear & ~fetch_done;
     wire issue_read    = fetch_run & ~fetch_empty & fetch_room;
     wire next_crossing = active & ~fetch_done & (abandon | (fetch_run & fetch_empty) | (issue_read & fetch_last_pair));
 
-    assign release_en    = next_crossing & fetch_held;
-    assign release_index = fetch_record;
-
+    // Releases are registered, so the table sees a record freed one cycle
+    // later and the packer's fetch logic stays off the 64 entries.
+    reg       release_q;
+    reg [5:0] release_index_q;
     reg       bank_read_q;
     reg [8:0] bank_addr_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_q       <= 1'b0;
+            release_index_q <= 6'd0;
+        end else begin
+            release_q       <= next_crossing & fetch_held;
+            release_index_q <= fetch_record;
+        end
+    end
+
+    assign release_en    = release_q;
+    assign release_index = release_index_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -253,13 +287,15 @@ module rwc_packer (
     assign bank_addr = bank_addr_q;
 
     // ITEM QUEUE
-    wire       keep0 = read3_valid & ~abandon_start & ~(read3_tag[1] & bank_data0[23]);
-    wire       keep1 = read3_valid & ~abandon_start & read3_tag[0] & ~(read3_tag[1] & bank_data1[23]);
+    // An abandon resets the pointers and the count, so the slot writes need
+    // not wait for it.
+    wire       keep0 = read3_valid & ~(read3_tag[1] & bank_data0[23]);
+    wire       keep1 = read3_valid & read3_tag[0] & ~(read3_tag[1] & bank_data1[23]);
     wire [24:0] fetched0 = {read3_tag[3:2], bank_data0[22:0]};
     wire [24:0] fetched1 = {read3_tag[3:2], bank_data1[22:0]};
 
     reg  [2:0]   queue_write;
-    reg  [2:0]   queue_read;
+    reg  [7:0]   queue_select;            // one-hot read pointer
     wire [199:0] queue_flat;
     wire [2:0]   queue_write_next = queue_write + {2'b00, keep0};
 
@@ -281,17 +317,37 @@ module rwc_packer (
         end
     endgenerate
 
-    wire [2:0]  queue_read_next = queue_read + 3'd1;
-    wire [24:0] queue_item0     = queue_flat[25*queue_read +: 25];
-    wire [24:0] queue_item1     = queue_flat[25*queue_read_next +: 25];
+    wire [7:0] queue_select1 = {queue_select[6:0], queue_select[7]};
+    wire [7:0] queue_select2 = {queue_select[5:0], queue_select[7:6]};
+    reg [24:0] queue_item0;
+    reg [24:0] queue_item1;
+    integer    index;
+
+    always @(*) begin
+        queue_item0 = 25'd0;
+        queue_item1 = 25'd0;
+        for (index = 0; index < 8; index = index + 1) begin
+            queue_item0 = queue_item0 | ({25{queue_select[index]}}  & queue_flat[25*index +: 25]);
+            queue_item1 = queue_item1 | ({25{queue_select1[index]}} & queue_flat[25*index +: 25]);
+        end
+    end
 
     // BIT FUNNEL
     // A residue of 7 bits or more plus one item fills a word. Below that two
     // items are taken, so the residue stays within 0 to 24 bits.
-    wire       funnel_run = active & ~abandon & ~wclear & ~header_pending & ~stall;
-    wire       short      = (residue_bits < 5'd7);
-    wire [1:0] need       = (remaining == 6'd0) ? 2'd0 :
-                            (!short || remaining == 6'd1) ? 2'd1 : 2'd2;
+    // The number of items that the next word takes is registered. Each step
+    // computes it for the state it leaves behind, from flops only.
+    function [1:0] items_needed;
+        input [5:0] left;
+        input [4:0] bits;
+        begin
+            items_needed = (left == 6'd0) ? 2'd0 :
+                           (bits >= 5'd7 || left == 6'd1) ? 2'd1 : 2'd2;
+        end
+    endfunction
+
+    reg  [1:0] need;
+    wire       funnel_run = active & ~abandon & ~clear & ~header_pending & ~stall;
     wire       have       = (queue_count >= {2'b00, need});
 
     wire [56:0] shifted0 = {32'd0, queue_item0} << residue_bits;
@@ -300,20 +356,24 @@ module rwc_packer (
                          | ((need != 2'd0) ? shifted0 : 57'd0)
                          | ((need == 2'd2) ? shifted1 : 57'd0);
 
-    wire [5:0] funnel_bits = {1'b0, residue_bits}
-                           + ((need == 2'd1) ? 6'd25 : 6'd0)
-                           + ((need == 2'd2) ? 6'd50 : 6'd0);
-    wire       word_full   = (funnel_bits >= 6'd32);
-    wire       emit        = funnel_run & ((need == 2'd0) ? (residue_bits != 5'd0) : have);
+    // Bits beyond a full word: the residue plus 25 or 50, less 32
+    wire [4:0] spill_bits  = residue_bits + ((need == 2'd1) ? 5'd25 : 5'd0) + ((need == 2'd2) ? 5'd18 : 5'd0);
+    wire       word_full   = (need == 2'd2) | ((need == 2'd1) & ~residue_short);
+    wire       emit        = funnel_run & ((need == 2'd0) ? ~residue_empty : have);
     wire [1:0] popped      = emit ? need : 2'd0;
 
-    // The last word leaves when the final item fits in it or only residue is left.
-    wire final_word    = emit & ({4'd0, need} == remaining) & ((need == 2'd0) | ((need == 2'd1) & (residue_bits <= 5'd7)));
-    wire packing_done  = (remaining == 6'd0) & (residue_bits == 5'd0);
-    wire finish        = active & ~abandon & ~wclear & ~header_pending & fetch_done & (final_word | packing_done);
-    wire header_emit   = active & header_pending & ~abandon & ~wclear & ~stall;
+    wire [5:0] remaining_after    = remaining - {4'd0, need};
+    wire [4:0] residue_bits_after = word_full ? spill_bits : 5'd0;
 
-    assign take_event = (prep_state == PREP_DONE) & ~wclear & (~active | finish);
+    // The last word leaves when the final item fits in it or only residue is left.
+    wire final_word    = emit & ({4'd0, need} == remaining) & ((need == 2'd0) | ((need == 2'd1) & residue_fits));
+    wire packing_done  = (remaining == 6'd0) & residue_empty;
+    wire finish        = active & ~abandon & ~clear & ~header_pending & fetch_done & (final_word | packing_done);
+    wire header_emit   = active & header_pending & ~abandon & ~clear & ~stall;
+
+    // The next event starts in the cycle after the last word, so that the
+    // event registers load from flops and not from the funnel decision.
+    assign take_event = (prep_state == PREP_DONE) & ~clear & ~active;
 
     // PACKING STAGE
     always @(posedge clk or negedge rst_n) begin
@@ -332,10 +392,14 @@ module rwc_packer (
             fetch_step     <= 2'd3;
             fetch_pair     <= 3'd0;
             remaining      <= 6'd0;
+            need           <= 2'd0;
             residue        <= 25'd0;
             residue_bits   <= 5'd0;
+            residue_empty  <= 1'b1;
+            residue_short  <= 1'b1;
+            residue_fits   <= 1'b1;
             queue_write    <= 3'd0;
-            queue_read     <= 3'd0;
+            queue_select   <= 8'd1;
             queue_count    <= 4'd0;
         end else begin
             // event start
@@ -353,8 +417,12 @@ module rwc_packer (
                 fetch_step     <= 2'd0;
                 fetch_pair     <= 3'd0;
                 remaining      <= prep_count;
+                need           <= items_needed(prep_count, 5'd0);
                 residue        <= 25'd0;
                 residue_bits   <= 5'd0;
+                residue_empty  <= 1'b1;
+                residue_short  <= 1'b1;
+                residue_fits   <= 1'b1;
             end else if (finish) begin
                 active <= 1'b0;
             end else if (abandon && fetch_done) begin
@@ -376,26 +444,27 @@ module rwc_packer (
 
                 // funnel progress
                 if (emit) begin
-                    remaining <= remaining - {4'd0, need};
-                    if (word_full) begin
-                        residue      <= combined[56:32];
-                        residue_bits <= funnel_bits[4:0];
-                    end else begin
-                        residue      <= 25'd0;
-                        residue_bits <= 5'd0;
-                    end
+                    remaining <= remaining_after;
+                    need      <= items_needed(remaining_after, residue_bits_after);
+                    residue   <= word_full ? combined[56:32] : 25'd0;
+
+                    residue_bits  <= residue_bits_after;
+                    residue_empty <= (residue_bits_after == 5'd0);
+                    residue_short <= (residue_bits_after < 5'd7);
+                    residue_fits  <= (residue_bits_after <= 5'd7);
                 end
             end
 
             // item queue
             if (abandon_start) begin
-                queue_write <= 3'd0;
-                queue_read  <= 3'd0;
-                queue_count <= 4'd0;
+                queue_write  <= 3'd0;
+                queue_select <= 8'd1;
+                queue_count  <= 4'd0;
             end else begin
-                queue_write <= queue_write_next + {2'b00, keep1};
-                queue_read  <= queue_read + {1'b0, popped};
-                queue_count <= queue_count + {3'd0, keep0} + {3'd0, keep1} - {2'b00, popped};
+                queue_write  <= queue_write_next + {2'b00, keep1};
+                queue_select <= (popped == 2'd2) ? queue_select2 :
+                                (popped == 2'd1) ? queue_select1 : queue_select;
+                queue_count  <= queue_count + {3'd0, keep0} + {3'd0, keep1} - {2'b00, popped};
             end
         end
     end
@@ -409,17 +478,14 @@ module rwc_packer (
             out_word   <= 32'd0;
             out_header <= 1'b0;
             out_trunc  <= 1'b0;
-        end else if (wclear) begin
+        end else if (clear) begin
             out_valid  <= 1'b0;
             out_header <= 1'b0;
         end else if (!stall) begin
             out_valid  <= header_emit | emit;
             out_header <= header_emit;
             out_trunc  <= trunc;
-            if (header_emit)
-                out_word <= header_word;
-            else if (emit)
-                out_word <= combined[31:0];
+            out_word   <= header_emit ? header_word : combined[31:0];   // read only with out_valid
         end
     end
 
@@ -427,7 +493,7 @@ module rwc_packer (
     assign fifo_wr_data = out_word;
 
     // COUNTERS
-    assign cnt_event     = out_valid & out_header & ~fifo_full & ~wclear;
+    assign cnt_event     = out_valid & out_header & ~fifo_full & ~clear;
     assign cnt_truncated = cnt_event & out_trunc;
     assign cnt_dropped   = abandon_start;
 

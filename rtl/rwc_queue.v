@@ -19,32 +19,39 @@ module rwc_queue #(
     localparam [POINTER:0] FULL_COUNT = DEPTH;
 
     // POINTERS
+    // The read pointer is one-hot, so the head multiplexer needs no decoder.
     reg [POINTER-1:0] write_pointer;
-    reg [POINTER-1:0] read_pointer;
+    reg [DEPTH-1:0]   read_select;
     reg [POINTER:0]   count;
+    reg               empty_flag;
+    reg               full_flag;
 
-    wire write_now = push & ~full;
-    wire read_now  = pop & ~empty;
+    wire write_now = push & ~full_flag;
+    wire read_now  = pop & ~empty_flag;
+
+    // Both flags are registered from the next count.
+    wire [POINTER:0] count_next = count + {{POINTER{1'b0}}, write_now} - {{POINTER{1'b0}}, read_now};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= {POINTER{1'b0}};
-            read_pointer  <= {POINTER{1'b0}};
+            read_select   <= {{(DEPTH-1){1'b0}}, 1'b1};
             count         <= {(POINTER+1){1'b0}};
+            empty_flag    <= 1'b1;
+            full_flag     <= 1'b0;
         end else begin
             if (write_now)
                 write_pointer <= write_pointer + 1'b1;
             if (read_now)
-                read_pointer <= read_pointer + 1'b1;
-            if (write_now && !read_now)
-                count <= count + 1'b1;
-            else if (read_now && !write_now)
-                count <= count - 1'b1;
+                read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+            count      <= count_next;
+            empty_flag <= (count_next == {(POINTER+1){1'b0}});
+            full_flag  <= (count_next == FULL_COUNT);
         end
     end
 
-    assign empty = (count == {(POINTER+1){1'b0}});
-    assign full  = (count == FULL_COUNT);
+    assign empty = empty_flag;
+    assign full  = full_flag;
 
     // ENTRIES
     wire [WIDTH*DEPTH-1:0] entries;
@@ -71,6 +78,15 @@ module rwc_queue #(
         end
     endgenerate
 
-    assign head = entries[WIDTH*read_pointer +: WIDTH];
+    reg [WIDTH-1:0] selected;
+    integer         index;
+
+    always @(*) begin
+        selected = {WIDTH{1'b0}};
+        for (index = 0; index < DEPTH; index = index + 1)
+            selected = selected | ({WIDTH{read_select[index]}} & entries[WIDTH*index +: WIDTH]);
+    end
+
+    assign head = selected;
 
 endmodule

@@ -52,26 +52,25 @@ module rwc_readout (
     assign fifo_rd_en = read_request;
 
     // OUTPUT SELECTION
-    wire        output_free;
+    // Every next state below is formed for both levels of ro_ready, which
+    // then only selects at the flop inputs. The suffix says which level.
     wire        buffer_empty;
-    wire        load_filler;
-    wire        load_word;
-    wire        take_from_buffer;
-    wire        push;
+    wire        word_ready;
+    wire        load_ready;
+    wire        load_high;
+    wire        load_low;
     wire [31:0] next_word;
     wire        at_header;
     wire [10:0] item_bits;
     wire [5:0]  payload_words;
     wire [31:0] loaded_word;
     wire [5:0]  words_left_loaded;
-    wire [5:0]  words_left_next;
 
-    assign output_free      = ~output_valid | ro_ready;
-    assign buffer_empty     = (buffer_count == 3'd0);
-    assign load_filler      = filling & output_free;
-    assign load_word        = ~filling & ~core_clear & output_free & (~buffer_empty | fifo_rd_valid);
-    assign take_from_buffer = load_word & ~buffer_empty;
-    assign push             = fifo_rd_valid & ~core_clear & ~(load_word & buffer_empty);
+    assign buffer_empty = (buffer_count == 3'd0);
+    assign word_ready   = ~filling & ~core_clear & (~buffer_empty | fifo_rd_valid);
+    assign load_ready   = filling | word_ready;
+    assign load_high    = load_ready;
+    assign load_low     = load_ready & ~output_valid;
 
     assign next_word = buffer_empty ? fifo_rd_data : buffer_words[{buffer_read, 5'd0} +: 32];
 
@@ -80,18 +79,43 @@ module rwc_readout (
     assign item_bits     = {next_word[29:24], 4'd0} + {1'b0, next_word[29:24], 3'd0} + {5'd0, next_word[29:24]};
     assign payload_words = item_bits[10:5] + {5'd0, |item_bits[4:0]};
 
-    assign loaded_word = {next_word[31] | (at_header & cut_pending), next_word[30:0]};
-
-    // Only the last select depends on ro_ready
+    assign loaded_word       = {next_word[31] | (at_header & cut_pending), next_word[30:0]};
     assign words_left_loaded = at_header ? payload_words : words_left - 6'd1;
-    assign words_left_next   = (load_word | load_filler) ? words_left_loaded : words_left;
+
+    // buffer moves
+    wire take_high = word_ready & load_high & ~buffer_empty;
+    wire take_low  = word_ready & load_low & ~buffer_empty;
+    wire push_high = fifo_rd_valid & ~core_clear & ~(word_ready & load_high & buffer_empty);
+    wire push_low  = fifo_rd_valid & ~core_clear & ~(word_ready & load_low & buffer_empty);
+
+    wire [1:0] buffer_write_high = buffer_write + {1'b0, push_high};
+    wire [1:0] buffer_write_low  = buffer_write + {1'b0, push_low};
+    wire [1:0] buffer_read_high  = buffer_read + {1'b0, take_high};
+    wire [1:0] buffer_read_low   = buffer_read + {1'b0, take_low};
+    wire [2:0] buffer_count_high = buffer_count + {2'd0, push_high} - {2'd0, take_high};
+    wire [2:0] buffer_count_low  = buffer_count + {2'd0, push_low} - {2'd0, take_low};
+
+    // framing
+    wire       cut_start        = core_clear & ~at_header;
+    wire [5:0] words_left_high  = load_high ? words_left_loaded : words_left;
+    wire [5:0] words_left_low   = load_low ? words_left_loaded : words_left;
+    wire       filling_high     = filling ? (~load_high | (words_left != 6'd1)) : cut_start;
+    wire       filling_low      = filling ? (~load_low | (words_left != 6'd1)) : cut_start;
+    wire       cut_pending_high = (cut_pending & ~(word_ready & load_high & at_header)) | cut_start;
+    wire       cut_pending_low  = (cut_pending & ~(word_ready & load_low & at_header)) | cut_start;
 
     // BUFFER
     // Every arriving word is written into the free slot, and only the
-    // pointer depends on ro_ready. This keeps ro_ready off the data enables.
+    // pointers depend on ro_ready.
+    // Slots are written by constant index. Yosys turns a write at a variable
+    // part-select into a select with a negative base, which Verilator reads
+    // wrongly, so the netlist would lose the words for slots 1 to 3.
+    integer slot;
+
     always @(posedge clk) begin
-        if (fifo_rd_valid)
-            buffer_words[{buffer_write, 5'd0} +: 32] <= fifo_rd_data;
+        for (slot = 0; slot < 4; slot = slot + 1)
+            if (fifo_rd_valid && buffer_write == slot)
+                buffer_words[32*slot +: 32] <= fifo_rd_data;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -104,25 +128,24 @@ module rwc_readout (
             buffer_read  <= 2'd0;
             buffer_count <= 3'd0;
         end else begin
-            buffer_write <= buffer_write + {1'b0, push};
-            buffer_read  <= buffer_read + {1'b0, take_from_buffer};
-            buffer_count <= buffer_count + {2'd0, push} - {2'd0, take_from_buffer};
+            buffer_write <= ro_ready ? buffer_write_high : buffer_write_low;
+            buffer_read  <= ro_ready ? buffer_read_high : buffer_read_low;
+            buffer_count <= ro_ready ? buffer_count_high : buffer_count_low;
         end
     end
 
     // OUTPUT REGISTER
+    wire [31:0] staged_word = filling ? 32'd0 : loaded_word;
+    wire [31:0] word_high   = load_high ? staged_word : output_data;
+    wire [31:0] word_low    = load_low ? staged_word : output_data;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             output_data  <= 32'd0;
             output_valid <= 1'b0;
-        end else if (load_filler) begin
-            output_data  <= 32'd0;
-            output_valid <= 1'b1;
-        end else if (load_word) begin
-            output_data  <= loaded_word;
-            output_valid <= 1'b1;
-        end else if (ro_ready) begin
-            output_valid <= 1'b0;
+        end else begin
+            output_data  <= ro_ready ? word_high : word_low;
+            output_valid <= load_ready | (output_valid & ~ro_ready);
         end
     end
 
@@ -139,9 +162,9 @@ module rwc_readout (
             filling     <= 1'b0;
             cut_pending <= 1'b0;
         end else begin
-            words_left  <= words_left_next;
-            filling     <= filling ? (~load_filler | (words_left != 6'd1)) : (core_clear & ~at_header);
-            cut_pending <= (cut_pending & ~(load_word & at_header)) | (core_clear & ~at_header);
+            words_left  <= ro_ready ? words_left_high : words_left_low;
+            filling     <= ro_ready ? filling_high : filling_low;
+            cut_pending <= ro_ready ? cut_pending_high : cut_pending_low;
         end
     end
 

@@ -60,6 +60,7 @@ module rwc_window_reader #(
     localparam READ     = 3'd3;
     localparam PUSH     = 3'd4;
     localparam SETUP    = 3'd5;
+    localparam LOOKUP   = 3'd6;
 
     reg [2:0] state;
 
@@ -85,7 +86,7 @@ module rwc_window_reader #(
     // edge that sampled the accept.
     reg        central_valid;
     reg [11:0] central_id;
-    reg [15:0] central_seq;
+    reg [15:0] first_seq;                // C-1
     reg [12:0] central_difference;       // BCID minus latency, may be negative
     reg        central_last;             // C+1 is not later than N
 
@@ -93,13 +94,13 @@ module rwc_window_reader #(
         if (!rst_n) begin
             central_valid      <= 1'b0;
             central_id         <= 12'd0;
-            central_seq        <= 16'd0;
+            first_seq          <= 16'd0;
             central_difference <= 13'd0;
             central_last       <= 1'b0;
         end else begin
             central_valid      <= accept_port & cfg_valid;
             central_id         <= id_port;
-            central_seq        <= newest_seq - {7'd0, cfg_latency};
+            first_seq          <= newest_seq - {7'd0, cfg_latency} - 16'd1;
             central_difference <= {1'b0, newest_bcid} - {4'd0, cfg_latency};
             central_last       <= (cfg_latency != 9'd0);
         end
@@ -127,7 +128,7 @@ module rwc_window_reader #(
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .push      (central_valid),
-        .push_data ({central_id, central_seq, central_bcid, central_last}),
+        .push_data ({central_id, first_seq, central_bcid, central_last}),
         .pop       (take),
         .empty     (accept_empty),
         .full      (accept_full),
@@ -136,7 +137,7 @@ module rwc_window_reader #(
 
     wire        lost_arrival = central_valid & accept_full;
     wire [11:0] head_id      = accept_head[40:29];
-    wire [15:0] head_seq     = accept_head[28:13];
+    wire [15:0] head_first   = accept_head[28:13];
     wire [11:0] head_bcid    = accept_head[12:1];
     wire        head_last    = accept_head[0];
 
@@ -153,7 +154,7 @@ module rwc_window_reader #(
     reg [1:0]  step;                      // 0, 1, 2 for C-1, C, C+1
     reg [11:0] event_id;
     reg [11:0] event_bcid;
-    reg [15:0] central;
+    reg [15:0] first;                     // sequence of C-1
     reg        last_allowed;
     reg        trunc;
     reg [2:0]  held;
@@ -169,25 +170,49 @@ module rwc_window_reader #(
     // the read address means no later write can slip in before the read.
     reg [15:0] distance;
     reg [10:0] last_distance;             // same for the last crossing read, 2047 = none
+    reg        available;                 // X held at this cycle's write pointer
+    reg        previous_available;        // X-1 held
 
-    // The write strobe and the step decision arrive late in the cycle, so
-    // every candidate value is computed from registers and the late signals
-    // only select. The select is written as an AND-OR so that synthesis does
+    // LOOKUP moves the distance on to the next crossing, so it never waits
+    // for the lookup result. The late write strobe only selects among values
+    // computed from registers, written as an AND-OR so that synthesis does
     // not share one adder behind a multiplexer.
-    wire [15:0] start_distance      = issued_seq - central + 16'd1;
-    wire [15:0] start_distance_more = issued_seq - central + 16'd2;
+    wire setup   = (state == SETUP);
+    wire advance = (state == LOOKUP);
+    wire keeping = ~setup & ~advance;
+
+    wire [15:0] start_distance      = issued_seq - first;
+    wire [15:0] start_distance_more = issued_seq - first + 16'd1;
     wire [15:0] distance_less       = distance - 16'd1;
     wire [15:0] distance_more       = distance + 16'd1;
 
-    wire in_range           = (distance[15:10] == 6'd0);
-    wire available          = in_range & (distance[9:0] <= issued_count);
-    wire previous_available = in_range & (distance[9:0] < issued_count);
-    wire previous_read      = in_range & (last_distance != 11'd2047) & (last_distance == {1'b0, distance[9:0]} + 11'd1);
-    wire allowed            = (step != 2'd2) | last_allowed;
-    wire port_free          = ~write_issue & (spacing == 4'd0);
+    wire [15:0] distance_next = ({16{setup & ~write_issue}}   & start_distance)
+                              | ({16{setup & write_issue}}    & start_distance_more)
+                              | ({16{advance & ~write_issue}} & distance_less)
+                              | ({16{advance & write_issue}}  & distance)
+                              | ({16{keeping & ~write_issue}} & distance)
+                              | ({16{keeping & write_issue}}  & distance_more);
 
-    assign lookup_en  = (state == TRY) & allowed & available;
-    assign lookup_tag = crossing_addr;
+    // The checks are registered from the next distance and fill count, so
+    // the read and allocation decisions start from flops.
+    wire [9:0] count_next = issued_count + {9'd0, write_issue & ~issued_count[9]};
+    wire       in_range   = (distance[15:10] == 6'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            available          <= 1'b0;
+            previous_available <= 1'b0;
+        end else begin
+            available          <= (distance_next[15:10] == 6'd0) & (distance_next[9:0] <= count_next);
+            previous_available <= (distance_next[15:10] == 6'd0) & (distance_next[9:0] < count_next);
+        end
+    end
+
+    wire previous_read = in_range & (last_distance != 11'd2047) & (last_distance == {1'b0, distance[9:0]} + 11'd1);
+    wire allowed       = (step != 2'd2) | last_allowed;
+    wire port_free     = ~write_issue & (spacing == 4'd0);
+
+    assign lookup_en = (state == TRY) & allowed & available;
 
     wire try_skip      = (state == TRY) & ~(allowed & available);
     wire try_hit       = lookup_en & hit;
@@ -198,17 +223,12 @@ module rwc_window_reader #(
     wire read_go       = (state == READ) & available & free & port_free & (credits != 2'd0);
     wire step_done     = try_skip | try_hit | read_skip | read_go;
 
-    // distance to X
-    wire setup     = (state == SETUP);
-    wire stepping  = ~setup & step_done & (step != 2'd2);
-    wire keeping   = ~setup & ~stepping;
+    // The table keeps its own copy of X and looks it up in the cycle before
+    // TRY, so it is sent the crossing of the next cycle.
+    wire [8:0] crossing_addr_next = start     ? head_first[8:0] :
+                                    step_done ? crossing_addr + 9'd1 : crossing_addr;
 
-    wire [15:0] distance_next = ({16{setup & ~write_issue}}     & start_distance)
-                              | ({16{setup & write_issue}}      & start_distance_more)
-                              | ({16{stepping & ~write_issue}}  & distance_less)
-                              | ({16{stepping & write_issue}}   & distance)
-                              | ({16{keeping & ~write_issue}}   & distance)
-                              | ({16{keeping & write_issue}}    & distance_more);
+    assign lookup_tag = crossing_addr_next;
 
     assign allocate_en          = read_go;
     assign allocate_flags_valid = flags_valid;
@@ -223,7 +243,7 @@ module rwc_window_reader #(
             step          <= 2'd0;
             event_id      <= 12'd0;
             event_bcid    <= 12'd0;
-            central       <= 16'd0;
+            first         <= 16'd0;
             last_allowed  <= 1'b0;
             trunc         <= 1'b0;
             held          <= 3'd0;
@@ -232,14 +252,15 @@ module rwc_window_reader #(
             flags_valid   <= 1'b0;
             distance      <= 16'd0;
         end else begin
-            distance <= distance_next;
+            distance      <= distance_next;
+            crossing_addr <= crossing_addr_next;
 
             case (state)
                 IDLE: begin
                     if (start) begin
                         event_id     <= head_id;
                         event_bcid   <= head_bcid;
-                        central      <= head_seq;
+                        first        <= head_first;
                         last_allowed <= head_last;
                         trunc        <= 1'b0;
                         held         <= 3'd0;
@@ -248,9 +269,8 @@ module rwc_window_reader #(
                     end
                 end
 
-                SETUP: begin
-                    crossing_addr <= central[8:0] - 9'd1;
-                    state         <= TRY;
+                SETUP, LOOKUP: begin
+                    state <= TRY;
                 end
 
                 TRY: begin
@@ -298,9 +318,8 @@ module rwc_window_reader #(
                         default: records[17:12] <= free_index;
                     endcase
                 end
-                crossing_addr <= crossing_addr + 9'd1;
-                step          <= step + 2'd1;
-                state         <= (step == 2'd2) ? PUSH : TRY;
+                step  <= step + 2'd1;
+                state <= (step == 2'd2) ? PUSH : LOOKUP;
             end
         end
     end
