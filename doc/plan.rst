@@ -166,11 +166,20 @@ repeat flag in bit 23.
      - 5
      - number of items with the repeat flag
 
-A free record is found, marked and given a count of one in a single cycle,
-from a 64-bit free map. In every buffer write the write address is compared
-with all 64 tags, and a matching record loses its findable bit. It stays
-readable by the events that hold it and is freed when its count reaches
-zero. A record whose count has reached 15 is not found by a lookup, so a new
+Allocation is one cycle: a registered one-hot pick of the first free entry,
+gated by the reader's allocate enable, marks the entry and sets its count to
+one. The pick itself is made from the free map into registers, in two parts
+(the first free entry of each group of eight and the first group with one),
+so it is not inside the loop. It lags an allocation by a cycle, which is safe
+because the reader never allocates in two consecutive cycles.
+
+In every buffer write the write address is copied beside the table and
+compared with all 64 tags, and a matching record loses its findable bit two
+cycles after the write. No lookup of the overwritten crossing comes in those
+cycles, because the reader's held check already counts the write. The record
+stays readable by the events that hold it and is freed when its count
+reaches zero. Lookup matches are registered per entry and used one cycle
+later. A record whose count has reached 15 is not found by a lookup, so a new
 one is allocated. A release and a reuse of one record in the same cycle leave
 the count unchanged.
 
@@ -203,10 +212,13 @@ Items are read two at a time, one from each bank, and a repeat whose d(X) is
 The packing loop keeps a residual of fewer than 32 bits. In each cycle it
 adds one item when the residual holds 7 bits or more, and two items
 otherwise, then sends the low 32 bits as one word. The funnel is therefore
-57 bits wide and the packer writes one word per cycle. A full event of 39
-words takes about 44 cycles with the header and record changes, against 47.9
-cycles for 16 crossings. After the last word the packer releases the
-event's records.
+57 bits wide and the packer writes one word per cycle. Full events back to
+back take 43 cycles each, header included, against 47.9 cycles for 16
+crossings. A record is released once its last pair of items has been read.
+
+The packer takes the readout reset from a register of its own, one cycle
+after the FIFO's write side sees it. The FIFO is cleared first, and the
+packer then acts as if the reset had come a cycle later.
 
 Output FIFO and readout port
 ----------------------------
@@ -405,7 +417,7 @@ Timing plan
      - capture flop at the pins
    * - record allocation loop
      - one cycle
-     - 64-bit find-first-free and mark, parallel tag compare
+     - registered first-free pick, mark and count; registered tag matches
    * - packer bit-offset loop
      - one cycle
      - offset add modulo 32 and a 57-bit funnel

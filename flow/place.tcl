@@ -29,7 +29,11 @@ estimate_parasitics -placement
 # ELECTRICAL AND TIMING REPAIR
 repair_design
 estimate_parasitics -placement
-repair_timing -setup
+
+# The trial global route reads 0.2 to 0.3 ns worse than placement parasitics, and repair stops
+# once slack is positive, leaving weak buf_1 fanout trees on the near-critical nets. A setup
+# margin of 0.5 ns makes repair size those too.
+repair_timing -setup -setup_margin 0.5
 estimate_parasitics -placement
 
 # DETAILED PLACEMENT

@@ -54,6 +54,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - not run
      - 811,333
+   * - ``place3`` core paths shortened, repair margin 0.5 ns
+     - RESULT_COMMIT
+     - placement
+     - +0.035 (routed est. -0.010)
+     - 0 (routed est. -0.01)
+     - -0.304 at fast
+     - none
+     - not run
+     - 821,471
 
 Hold is read with ideal clocks and is the SRAM data-input hold that the
 macro clock offset of the skew schedule covers once the tree is built. No run
