@@ -85,7 +85,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j 12 --out build/signoff/mutants
 
 fourstate:
 	bash scripts/fourstate_reset.sh

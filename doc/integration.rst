@@ -11,7 +11,7 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, long side east-west. The current figures come
-from the placement run recorded under ``runs/place``:
+from the placement run recorded under ``runs/place3``:
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +19,9 @@ from the placement run recorded under ``runs/place``:
    * - item
      - value
    * - die
-     - 2761.44 x 1383.48 um
+     - 2738.88 x 1372.14 um
    * - core
-     - 2751.84 x 1375.92 um
+     - 2729.28 x 1364.58 um
    * - routing layers
      - Metal1 to TopMetal1
    * - supply pins

@@ -55,7 +55,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - not run
      - 811,333
    * - ``place3`` core paths shortened, repair margin 0.5 ns
-     - RESULT_COMMIT
+     - 251e21b
      - placement
      - +0.035 (routed est. -0.010)
      - 0 (routed est. -0.01)
