@@ -92,5 +92,18 @@ fourstate:
 
 # CONTINUOUS INTEGRATION
 # Bench and mutants, the four-state reset run, the flow through placement with its floorplan
-# check, and the early constraint check on the placed database.
-ci: bench mutants fourstate check-floorplan early
+# check, and the early constraint check on the placed database. Every check runs even after
+# one has failed, and the last line counts them.
+CI_CHECKS := bench mutants fourstate check-floorplan early
+
+ci:
+	@passed=0; failed=0; \
+	for check in $(CI_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "CI CHECK FAILED: $$check"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -361,13 +361,20 @@ the wide buses enter between rows.
 - Band A lies between the north and middle rows. It holds the input stage at
   its west end, the buffer's write and capture flops under each macro, the
   window reader, the merger and the compactor. It takes the 397 candidate
-  pins on the west edge and the pins of six macros, so it is the taller band.
+  pins on the west edge and the pins of six macros.
 - Band B lies between the middle and south rows. It holds the record table,
   the packer, the FIFO write side, the trigger pass-through and the readout
   port.
 - A gap of about 300 um in each row, at the same x, forms a north-south
   spine for the north pins, the clock root and the compactor-to-record
   traffic. The readout pins sit in the south row's gap beside ``u_ofifo``.
+
+The band heights follow the cell area of each band's units, and band A is at
+least as tall as its candidate pins need at two Metal3 tracks each (333 um).
+As built, band B holds two thirds of the logic, because the record table and
+the 32-entry event queue sit there, so band B is the taller band (389 um in
+the run recorded under ``runs/place3``), against the first estimate, which
+expected band A to be taller.
 
 Signals that must cross a macro row elsewhere use Metal5 and TopMetal1, which
 also carry the grid over the macros. Macro placement, pin placement and the

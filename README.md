@@ -32,14 +32,17 @@ frozen yet.
 | pass-through flops | zero offset | not run | | |
 | hold buffers | 10% of cell area or less | not run | | |
 | static IR drop | 3% or less per rail | not run | | |
-| mutants | 26 of 30, 14 of 20 control | RESULT_MUTANTS | | |
+| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 12 of 20 in control logic (listed in `signoff/pending`) | `make mutants` | 251e21b |
 
 What is closed: the specification and review table, the RTL of every unit,
 the reference model and the twelve bench runs (all pass), the four-state reset
 run, the constraints for both modes, and the flow through placement on the
 designed floorplan with its check. What is open: scan stitching, the clock
 tree with the skew schedule, routing, GDS, the whole sign-off run, coverage
-and RTL freeze.
+and RTL freeze. Two weaknesses seen in placement are still open: the
+latency buffer's capture flops are placed up to a millimetre from their
+macros (the plan wants them at the pins), and every flop without a reset
+takes a tie cell of its own (7,187 tie cells, 6% of the cell area).
 
 ## Tools
 
