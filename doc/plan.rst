@@ -335,7 +335,9 @@ The macros' read data arrive 6.4 to 6.7 ns after the clock at the slow
 corner and their inputs need up to 1.03 ns of hold. Every macro output
 therefore goes straight into a flop at its pins, and every macro input comes
 straight from a flop. The bit-mask pins are tied high, the BIST pins low and
-the delay pins high in the wrappers.
+the delay pins high in the wrappers. After global placement the flow moves
+each of these flops next to the pin it serves, unless it serves several
+macros.
 
 Floorplan
 ---------

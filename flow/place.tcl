@@ -24,6 +24,7 @@ foreach port {scan_en test_mode} {
 # GLOBAL PLACEMENT
 # Timing-driven placement stays off with scan flops on IHP. repair_timing closes the paths instead.
 global_placement -density 0.60
+source flow/macro_flops.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL AND TIMING REPAIR

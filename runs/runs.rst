@@ -63,6 +63,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - not run
      - 821,471
+   * - ``place4`` macro flops moved to their pins
+     - RESULT_COMMIT
+     - placement
+     - +0.430 (routed est. -0.013)
+     - 0 (routed est. -0.013)
+     - -0.310 at fast
+     - none
+     - not run
+     - 812,399
 
 Hold is read with ideal clocks and is the SRAM data-input hold that the
 macro clock offset of the skew schedule covers once the tree is built. No run
