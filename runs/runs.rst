@@ -64,7 +64,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - not run
      - 821,471
    * - ``place4`` macro flops moved to their pins
-     - RESULT_COMMIT
+     - e694fab
      - placement
      - +0.430 (routed est. -0.013)
      - 0 (routed est. -0.013)
