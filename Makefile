@@ -39,7 +39,7 @@ $(STAMPS)/scan.sha1: $(STAMPS)/floorplan.sha1 FORCE
 $(STAMPS)/pdn.sha1: $(STAMPS)/scan.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/pdn.tcl)
 $(STAMPS)/place.sha1: $(STAMPS)/pdn.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/place.tcl flow/macro_flops.tcl flow/picture.tcl sdc/func.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/place.tcl flow/macro_flops.tcl flow/share_ties.tcl flow/picture.tcl sdc/func.sdc sdc/common.sdc)
 
 # SYNTHESIS
 # ORFS runs synthesis only, with its folders under build/flow. Its own date checks are bypassed by

@@ -9,7 +9,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 remove_buffers
 
 # TIE CELLS
-# Each load gets its own tie cell, because the library limits every output to a fanout of 8.
+# Each load first gets a tie cell of its own beside it. After global placement, neighbouring ones
+# are merged up to the library's fanout limit of 8 (share_ties.tcl).
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
@@ -25,6 +26,7 @@ foreach port {scan_en test_mode} {
 # Timing-driven placement stays off with scan flops on IHP. repair_timing closes the paths instead.
 global_placement -density 0.60
 source flow/macro_flops.tcl
+source flow/share_ties.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL AND TIMING REPAIR

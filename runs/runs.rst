@@ -72,6 +72,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - not run
      - 812,399
+   * - ``place5`` tie cells shared
+     - RESULT_COMMIT
+     - placement
+     - +0.421 (routed est. -0.002)
+     - 0 (routed est. -0.002)
+     - -0.310 at fast
+     - none
+     - not run
+     - 770,196
 
 Hold is read with ideal clocks and is the SRAM data-input hold that the
 macro clock offset of the skew schedule covers once the tree is built. No run
