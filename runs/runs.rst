@@ -73,7 +73,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - not run
      - 812,399
    * - ``place5`` tie cells shared
-     - RESULT_COMMIT
+     - b29c573
      - placement
      - +0.421 (routed est. -0.002)
      - 0 (routed est. -0.002)

@@ -8,7 +8,7 @@ packed event on a 32-bit readout stream through an output FIFO on its own
 clock. A 128-bit trigger bus passes through in two cycles. The block is built
 in IHP SG13G2 at 120.24 MHz as one flat hard macro with nine SRAM macros.
 
-![Placed layout, cell density](runs/place4/layout.png)
+![Placed layout, cell density](runs/place5/layout.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the
@@ -21,7 +21,7 @@ frozen yet.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, slow corner, `func` | 8.3167 ns met | placed WNS +0.430 ns, TNS 0 (ideal clocks); trial route -0.013 ns | `runs/place4` | e694fab |
+| clock, slow corner, `func` | 8.3167 ns met | placed WNS +0.421 ns, TNS 0 (ideal clocks); trial route -0.002 ns | `runs/place5` | b29c573 |
 | full-event header interval | 16 crossings or less | 15.631 | bench `test=workload` | fb7a677 |
 | standard cells (plan) | about 30,000 | 29,304 less buffers at synthesis (LANES 16) | `runs/place3`, `runs/synth/lanes.rst` | 251e21b |
 | outline | 2:1 at 53% | core 2729.28 x 1364.58 um, 0.530 at floorplan | `runs/place3` | 251e21b |
@@ -39,9 +39,7 @@ the reference model and the twelve bench runs (all pass), the four-state reset
 run, the constraints for both modes, and the flow through placement on the
 designed floorplan with its check. What is open: scan stitching, the clock
 tree with the skew schedule, routing, GDS, the whole sign-off run, coverage
-and RTL freeze. A weakness seen in placement is still open: every flop
-without a reset takes a tie cell of its own (7,187 tie cells, 6% of the cell
-area).
+and RTL freeze.
 
 ## Tools
 
