@@ -32,7 +32,7 @@ frozen yet.
 | pass-through flops | zero offset | not run | | |
 | hold buffers | 10% of cell area or less | not run | | |
 | static IR drop | 3% or less per rail | not run | | |
-| mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 12 of 20 in control logic (listed in `signoff/pending`) | `make mutants` | 251e21b |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 in control logic | `make mutants` | d17c829 |
 
 What is closed: the specification and review table, the RTL of every unit,
 the reference model and the twelve bench runs (all pass), the four-state reset
