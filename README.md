@@ -39,7 +39,9 @@ the reference model and the twelve bench runs (all pass), the four-state reset
 run, the constraints for both modes, and the flow through placement on the
 designed floorplan with its check. What is open: scan stitching, the clock
 tree with the skew schedule, routing, GDS, the whole sign-off run, coverage
-and RTL freeze.
+and RTL freeze. Two mutants survive the bench: the window reader's
+`try_hit` held at 1, and one bit of a counter's carry flag, which no short run
+reaches.
 
 ## Tools
 
