@@ -21,11 +21,14 @@ proc read_libraries {} {
     }
 }
 
-proc open_stage {odb} {
+# After clock tree synthesis the SDC is read with the tree built, which propagates the clocks and
+# measures the port budgets from the registers' mean arrival.
+proc open_stage {odb {tree_built 0}} {
     global platform_dir
+    set ::clock_tree_built $tree_built
     read_libraries
     read_db $odb
-    read_sdc sdc/func.sdc
+    read_sdc sdc/flow.sdc
     source $platform_dir/setRC.tcl
 }
 

@@ -26,6 +26,7 @@ foreach port {scan_en test_mode} {
 # Timing-driven placement stays off with scan flops on IHP. repair_timing closes the paths instead.
 global_placement -density 0.60
 source flow/macro_flops.tcl
+source flow/scan_chains.tcl
 source flow/share_ties.tcl
 estimate_parasitics -placement
 

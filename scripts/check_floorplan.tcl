@@ -327,6 +327,109 @@ foreach net {VDD VSS} {
     }
 }
 
+# SCAN CHAINS
+# Each chain is followed from scan_in[i] through buffers and scan data pins to scan_out[i]. Chains
+# 0 to 5 hold clk_core flops, 6 clk_ro and 7 clk_apb, none may end on a synchronizer stage, and
+# together they hold every flop once.
+proc scan_followers {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend found [list flop $inst]
+            } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc flop_clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach input {CLK A} {
+                set term [$driver findITerm $input]
+                if {$term ne "NULL"} { set next [$term getNet]; break }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+check scan_chains {
+    set expected {clk_core clk_core clk_core clk_core clk_core clk_core clk_ro clk_apb}
+    set problems {}
+    set seen 0
+    set scan_flops 0
+    set open_enable 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        incr scan_flops
+        if {[[$inst findITerm SCE] getNet] eq "NULL"} { incr open_enable }
+    }
+    set lengths {}
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set port [$block findBTerm "scan_in\[$chain\]"]
+        set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+        set length 0
+        set last ""
+        set ended 0
+        while {$net ne "NULL" && $length <= $scan_flops} {
+            set followers [scan_followers $net]
+            if {[llength $followers] != 1} {
+                lappend problems "chain $chain forks or breaks after $length flops"
+                break
+            }
+            lassign [lindex $followers 0] kind object
+            if {$kind eq "port"} {
+                if {$object ne "scan_out\[$chain\]" && $object ne "scan_out\\\[$chain\\\]"} {
+                    lappend problems "chain $chain ends on $object"
+                }
+                set ended 1
+                break
+            }
+            set clock [flop_clock_port $object]
+            if {$clock ne [lindex $expected $chain]} {
+                lappend problems "chain $chain holds [$object getName] on '$clock'"
+            }
+            incr length
+            set last $object
+            set net [[$object findITerm Q] getNet]
+        }
+        if {!$ended} { lappend problems "chain $chain does not reach scan_out" }
+        if {$last ne "" && [string match *sync*stage* [$last getName]]} {
+            lappend problems "chain $chain ends on synchronizer stage [$last getName]"
+        }
+        lappend lengths $length
+        incr seen $length
+    }
+    if {$seen != $scan_flops} { lappend problems "chains hold $seen of $scan_flops scan flops" }
+    if {$open_enable} { lappend problems "$open_enable scan enables open" }
+    result [expr {![llength $problems]}] scan_chains \
+        [join [concat [list "lengths [join $lengths /]"] [lrange $problems 0 4]] {; }]
+}
+
 # CONSTRAINTS
 check sdc_read {
     utl::redirectStringBegin

@@ -45,6 +45,18 @@ set_output_delay {*}$outside -min 0.0 [get_ports {ro_data[*] ro_valid}]
 set_input_delay  {*}$outside -max 5.5 [get_ports ro_ready]
 set_input_delay  {*}$outside -min 0.0 [get_ports ro_ready]
 
+# SCAN PORTS
+# The last flop of each chain still drives its scan output here, so each chain's ports get a
+# budget against their own domain.
+set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_ro clk_apb}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set outside [at_mean_arrival [lindex $chain_clocks $chain]]
+    set_input_delay  {*}$outside -max 2.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 2.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
+
 # CROSSINGS
 # Every crossing is bounded to 8.0 ns of data path, just under the shortest period (clk_core),
 # so a Gray pointer word or a held word settles within one cycle of the faster clock.

@@ -1,17 +1,25 @@
-include = "signoff/logrunner_rwc.limits.toml"
+include = ["signoff/logrunner_rwc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+odb = "build/flow/results/8_final.odb"
+gds = "build/flow/results/8_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# SCAN
+# The chains are stitched after placement; the RTL has the scan ports, with the outputs tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
 
 # MODES
 [[mode]]
@@ -29,9 +37,47 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan ports in the functional mode, where the chains' last flops still drive scan_out.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # Scan shift: the tester's 10 ns budget on each side of a 50 ns scan clock.
 [[timing.port]]
 name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output_fifo.read_gray", "u_output_fifo.write_gray"]
+stages = 3
+reason = "output FIFO pointers in Gray code, one bit changing per read or write, three stages each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request", "u_apb_regs.config_seen", "u_apb_regs.snapshot_request", "u_apb_regs.snapshot_seen"]
+stages = 3
+reason = "toggle handshakes for the configuration and counter transfers between clk_apb and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_hold_latency", "u_apb_regs.config_hold_mask"]
+to = ["u_apb_regs.core_latency", "u_apb_regs.core_sector_mask"]
+reason = "configuration words held still on clk_apb from before the request toggle until its answer, and loaded on clk_core only after the toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.counter_hold"]
+to = ["u_apb_regs.counter_copy"]
+reason = "counter snapshot held still on clk_core until the acknowledge toggle returns, and copied on clk_apb only after the request toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ro_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset port is released through its own two-stage reset synchronizer, and reaches the other domains only through plain two-stage synchronizers that act there as synchronous clears"
