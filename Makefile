@@ -13,13 +13,16 @@ REPORTS  := $(FLOW)/reports
 STAMPS   := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_splash -threads 8
 
-.PHONY: synth floorplan scan pdn place check-floorplan early bench mutants fourstate ci FORCE
+.PHONY: synth floorplan scan pdn place cts route final signoff check-floorplan early bench mutants fourstate ci FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 scan:      $(RESULTS)/3_scan.odb
 pdn:       $(RESULTS)/4_pdn.odb
 place:     $(RESULTS)/5_place.odb
+cts:       $(RESULTS)/6_cts.odb
+route:     $(RESULTS)/7_route.odb
+final:     $(RESULTS)/8_final.gds
 
 # CONTENT STAMPS
 # A stamp holds the sha1 of a stage's inputs and of the stage before it. It is rewritten only
@@ -39,7 +42,13 @@ $(STAMPS)/scan.sha1: $(STAMPS)/floorplan.sha1 FORCE
 $(STAMPS)/pdn.sha1: $(STAMPS)/scan.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/pdn.tcl)
 $(STAMPS)/place.sha1: $(STAMPS)/pdn.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/place.tcl flow/macro_flops.tcl flow/share_ties.tcl flow/picture.tcl sdc/func.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/place.tcl flow/macro_flops.tcl flow/scan_chains.tcl flow/share_ties.tcl flow/picture.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+$(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_schedule.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+$(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/route.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+$(STAMPS)/final.sha1: $(STAMPS)/route.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/final.tcl)
 
 # SYNTHESIS
 # ORFS runs synthesis only, with its folders under build/flow. Its own date checks are bypassed by
@@ -70,9 +79,53 @@ $(RESULTS)/5_place.odb: $(STAMPS)/place.sha1 | $(RESULTS)/4_pdn.odb
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl 2>&1 | tee $(LOGS)/picture.log
 
+$(RESULTS)/6_cts.odb: $(STAMPS)/cts.sha1 | $(RESULTS)/5_place.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(RESULTS)/7_route.odb: $(STAMPS)/route.sha1 | $(RESULTS)/6_cts.odb
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# The GDS merges the routed DEF with the kit's cell and SRAM layouts, through the flow's KLayout
+# scripts. The technology file names its LEFs relative to the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# The SRAM layouts hold bit-cell kit cells that are empty in the GDS by design.
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_route.odb
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+	mkdir -p $(FLOW)/objects
+	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW)/objects/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FLOW)/objects/klayout.lyt --reference-dir $(RESULTS) \
+	    --lef-files $(FLOW)/objects/klayout_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	        $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=logrunner_rwc -rd in_def=$(RESULTS)/8_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
+
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Each reads the database or GDS that the sign-off configuration names, or the one that ODB or GDS
+# names, and fails when it is missing.
+.PHONY: check-clocks check-hold-buffers check-topmetal2
+
+check-clocks:
+	@mkdir -p $(LOGS)
+	openroad -exit -no_splash -threads 4 scripts/check_clocks.tcl 2>&1 | tee $(LOGS)/check_clocks.log
+
+check-hold-buffers:
+	@mkdir -p $(LOGS)
+	openroad -exit -no_splash scripts/check_hold_buffers.tcl 2>&1 | tee $(LOGS)/check_hold_buffers.log
+
+check-topmetal2:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/check_topmetal2.py 2>&1 | tee $(LOGS)/check_topmetal2.log
 
 SIGNOFF_CONFIG ?= signoff/logrunner_rwc.toml
 
@@ -87,8 +140,12 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 12 --out build/signoff/mutants
 
-fourstate:
-	bash scripts/fourstate_reset.sh
+# SCAN SHIFT
+NETLIST ?= $(RESULTS)/8_final.v
+
+.PHONY: scan-shift
+scan-shift:
+	bash scripts/scan_shift.sh $(NETLIST)
 
 # CONTINUOUS INTEGRATION
 # Bench and mutants, the four-state reset run, the flow through placement with its floorplan
@@ -106,4 +163,20 @@ ci:
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# The flow to GDS, the sign-off command over every check in both modes, and the project's own
+# checks of what the command does not measure. It runs outside CI. Every part runs even after
+# one has failed, and the last line counts the failures.
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate
+
+signoff: final
+	@mkdir -p build/signoff; failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
+	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
+	for check in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: $$check"; }; \
+	done; \
+	echo "sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]

@@ -13,48 +13,93 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
-        if {![string match *_CLK $pin]} continue
-        lappend sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
+        if {$pin ni {A_CLK B_CLK}} continue
+        set net [$iterm getNet]
+        set port ""
+        for {set depth 0} {$depth < 8 && $port eq ""} {incr depth} {
+            foreach bterm [$net getBTerms] { set port [$bterm getName] }
+            foreach driver [$net getITerms] {
+                if {$port eq "" && [$driver isOutputSignal]} {
+                    set net [[[$driver getInst] findITerm A] getNet]
+                }
+            }
+        }
+        if {$port eq ""} { error "no clock port found for [$inst getName]/$pin" }
+        lappend sram_clock_pins [list [$inst getName] $pin $port]
         $iterm disconnect
     }
 }
 puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
 
+# CLOCK GATE CLONES
+# Several gates clock a few hundred flops spread along a whole band, such as the latency buffer's
+# input and capture flops under six macros. Each such gate is cloned so that every copy drives
+# at most 48 flops that lie together in x, and its subtree stays short.
+set gate_load_limit 64
+set gate_group 48
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    if {[llength $sinks] <= $gate_load_limit} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    set groups [expr {([llength $sinks] + $gate_group - 1) / $gate_group}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {$group * [llength $sinks] / $groups}]
+        set last [expr {($group + 1) * [llength $sinks] / $groups - 1}]
+        set members [lrange $sinks $first $last]
+        if {$group == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$group"]
+            foreach input {GATE SCE CLK} {
+                [$copy findITerm $input] connect [[$gate findITerm $input] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_clone_$group"]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach member $members { [lindex $member 2] connect $net }
+            incr clones
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        $copy setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $copy setPlacementStatus PLACED
+    }
+}
+puts "clock gate clones: $clones"
+detailed_placement
+
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-# Buffers stand 100 um apart on the long branches to keep the sink slew sharp.
+# Clock wires are estimated on Metal4, the lowest layer that the router gives them, and buffers
+# stand 250 um apart on the long branches.
+set_wire_rc -clock -layer Metal4
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+    -distance_between_buffers 250 -repair_clock_nets -apply_ndr none
 
 set ::clock_tree_built 1
 read_sdc sdc/flow.sdc
 estimate_parasitics -placement
 
-# ROOT PADDING
-# In scan shift one tester clock reaches all three ports at once, so the clk_ro and clk_apb roots
-# are delayed until their registers' mean arrival matches clk_core's.
-set core_mean [mean_register_arrival clk_core]
-puts [format "clk_core register mean %.3f ns" $core_mean]
-foreach clock {clk_ro clk_apb} {
-    set port_net [[$block findBTerm $clock] getNet]
-    for {set step 0} {$step < 20} {incr step} {
-        set shortfall [expr {$core_mean - [mean_register_arrival $clock]}]
-        if {$shortfall < 0.10} break
-        set cell [expr {$shortfall > 0.45 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
-        insert_buffer -buffer_cell $cell -net [get_nets [$port_net getName]] \
-            -buffer_name ${clock}_root_pad -net_name ${clock}_root_pad
-        estimate_parasitics -placement
-    }
-    puts [format "%s register mean %.3f ns after %d pad cells" $clock [mean_register_arrival $clock] $step]
-}
-
-source flow/sram_clocks.tcl
+write_db $results/6_1_cts_tree.odb
+source flow/clock_schedule.tcl
 
 # PLACEMENT OF THE NEW CELLS
 detailed_placement
 estimate_parasitics -placement
-write_db $results/6_1_cts_tree.odb
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow corner and hold at the fast one.

@@ -1,13 +1,14 @@
 source flow/load.tcl
 set start [clock seconds]
 open_stage $results/6_cts.odb 1
+set_wire_rc -clock -layer Metal4
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement
 
 # GLOBAL ROUTE
 # Metal2 carries most cell pins, so it is derated most. Metal5 and TopMetal1 cross the macro rows
-# beside the grid.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+# beside the grid. Clock nets start at Metal4, the layer their estimate in the tree stage assumed.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15

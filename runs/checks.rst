@@ -35,3 +35,118 @@ CI summary
 ``make ci CI_CHECKS=fourstate PDK_ROOT=/nonexistent`` printed
 ``CI CHECK FAILED: fourstate`` and ``0 passed, 1 failed``, and make exited
 with an error.
+
+Clock schedule check
+--------------------
+
+``scripts/check_clocks.tcl`` fails on the placed database, which has ideal
+clocks and no tree. The SDC is read with the tree taken as built, so the
+clocks propagate through the bare nets::
+
+    FAIL clock_tree func: 8476 sinks have no buffer or inverter between the clock port and their pin (_47322_/CLK)
+    FAIL insertion func clk_core: 42.966 ns at the slow corner, limit 2.7 ns
+    FAIL skew func clk_core: 34.899 ns among 7219 unscheduled registers, limit 0.6 ns
+    FAIL clock_tree scan_shift: 8476 sinks have no buffer or inverter between the clock port and their pin (_47322_/CLK)
+    CHECK FAILED (23)
+
+The schedule itself was tested on a copy of the placed database with a quick
+tree (``clock_tree_synthesis -sink_clustering_size 8 -buf_list sg13g2_buf_8``
+and ``repair_timing -hold``), with parasitics estimated from the placement. In
+a copy of the schedule, ``trigger_stages`` was written at 0.50 ns instead of
+0.00 ns, and an entry ``spare_stages`` was added for ``u_spare_pipe.stage*``,
+which names no instance::
+
+    FAIL entry spare_stages: 'u_spare_pipe.stage*' selects no sink of clk_core
+    FAIL offset func trigger_stages: 256 sinks at -0.033 to +0.082 ns against +0.50 ns, worst 0.533 ns off, limit 0.15 ns
+    PASS offset func pass-through: 256 sinks at -0.033 to +0.082 ns against +0.00 ns, worst 0.082 ns off, limit 0.15 ns
+    CHECK FAILED (12)
+
+.. list-table::
+   :header-rows: 1
+
+   * - schedule
+     - trigger_stages in func, slow
+     - spare_stages
+     - failures
+   * - as written
+     - PASS, 0.082 ns off
+     - (absent)
+     - 10
+   * - damaged
+     - FAIL, 0.533 ns off
+     - FAIL, selects nothing
+     - 12
+
+The quick tree does not follow the schedule. Its SRAM clocks are not early and
+its clk_ro and clk_apb roots are not padded, so the SRAM, port and scan_shift
+lines fail on it with either schedule. The script exited with 1 both times,
+and ``make check-clocks`` stopped with an error. It also fails on a missing
+database, on a lone ``SPEF_SLOW`` and on a schedule line with four fields.
+
+Hold-buffer check
+-----------------
+
+On the quick-tree copy, ``repair_timing -hold`` named its 1687 buffers
+``hold`` and a number (``hold11641``), and ``scripts/check_hold_buffers.tcl``
+passed at 3.24 %. In a damaged copy, 8533 NAND2 and AOI cells were renamed in
+the same way::
+
+    FAIL hold_buffers: 10220 hold buffers of 101341 um2 in 39766 standard cells of 853064 um2, 11.88%, limit 10% (5501 sg13g2_nand2_1, 1685 sg13g2_dlygate4sd3_1, ...)
+    CHECK FAILED (1)
+
+The script exited with 1, and so did ``make check-hold-buffers``. On the
+flow's first clock-tree database it counts 1103 hold buffers (2.03 %), exactly
+as many as ``repair_timing`` reports inserting there (RSZ-0032).
+
+TopMetal2 check
+---------------
+
+A GDS was merged from the placed DEF and the kit's cell and SRAM layouts.
+``scripts/check_topmetal2.py`` found nothing on GDS layer 134 there. In a
+damaged copy, one box was drawn on 134/0 in the top cell and one label on
+134/25 inside ``sg13g2_inv_1``::
+
+    FAIL top_metal2: 2974 objects on TopMetal2 in logrunner_rwc (1 shape on 134/0, 2973 text on 134/25), first a text on 134/25 in sg13g2_inv_1 at (1771.300, 684.280) um
+    CHECK FAILED (1)
+
+The label is counted once for every placed inverter. The script exited with 1,
+and it also fails on a missing GDS or layer map.
+
+None of the three checks has run on a final database or GDS yet, and the clock
+check has not yet read extracted parasitics.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_shift.sh`` passed on the placed netlist, written from the place
+database with ``write_verilog`` after the chains had been stitched. It found
+the chains that the flow reports (five of 1314 flops and one of 1315 on
+clk_core, 288 on clk_ro, 291 on clk_apb) and shifted 1515 cycles through them
+in 89 s.
+
+Two copies of that netlist were then damaged by one ``sed`` each, under
+``build/scan_shift/``. In the first, the scan data pin of
+``u_event_queue.g_slot[3].data[20]`` was moved to the flop's own functional
+data net, and the walk back from ``scan_out[3]`` ends at the wrong scan input::
+
+    FAIL chain 3 not traced: reaches scan_in[4] instead of scan_in[3]
+    FAIL 1314 of 8464 flops outside every chain: _47323_, _47325_, _47326_, _47328_, _47329_
+    SCAN SHIFT FAIL: 2 failures, 8 chains, 7150 flops, 1515 cycles
+
+In the second, the reset pin of ``u_readout.buffer_words[40]`` on chain 6 was
+tied low. The chains still trace, and the simulation finds the stuck flop::
+
+    FAIL chain 6 clk_ro 288 flops: 618 of 1228 bits wrong, first at clock 290 (stream bit 2, expected 1, got 0)
+    SCAN SHIFT FAIL: 1 failures, 8 chains, 8464 flops, 1515 cycles
+
+Both runs exited with 1, and ``make scan-shift`` stopped with an error. With
+every SCE pin left open, each chain reported its flops without ``scan_en`` on
+SCE and all of its bits unknown after the flush. The script also fails on the
+placed netlist from before stitching, on a line that it cannot parse, on a
+missing netlist and with ``yosys`` off the path.
+
+A netlist written after the first clock tree gave two root pad cells and
+their nets the same name, which Verilog does not allow, and the flow was
+changed to name such nets apart. On a copy with the two cells renamed, all
+eight chains passed in 112 s, through the clock-tree buffers and the hold
+cells in the scan paths.
