@@ -13,7 +13,7 @@ REPORTS  := $(FLOW)/reports
 STAMPS   := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_splash -threads 8
 
-.PHONY: synth floorplan scan pdn place cts route final signoff check-floorplan early bench mutants fourstate ci FORCE
+.PHONY: synth floorplan scan pdn place cts route final views signoff check-floorplan early bench mutants fourstate ci FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -107,6 +107,18 @@ $(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_route.odb
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and the SDC of both modes come from the stages above and from sdc/. The
+# Liberty views are written one corner a session, and the abstract LEF with the slow one.
+views: $(RESULTS)/8_final.gds
+	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	mkdir -p build/handoff
+	cp $(RESULTS)/8_final.gds $(RESULTS)/8_final.v $(RESULTS)/8_final.spef $(RESULTS)/logrunner_rwc.lef \
+	    $(RESULTS)/logrunner_rwc_slow.lib $(RESULTS)/logrunner_rwc_fast.lib $(RESULTS)/pin_order.tcl \
+	    sdc/common.sdc sdc/func.sdc sdc/scan_shift.sdc flow/skew_schedule.tsv build/handoff/
+	cp $(REPORTS)/skew_schedule.rst build/handoff/
+
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -169,11 +181,11 @@ ci:
 # The flow to GDS, the sign-off command over every check in both modes, and the project's own
 # checks of what the command does not measure. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
-SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate views
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
+	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
 	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: $$check"; }; \

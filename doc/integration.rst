@@ -86,9 +86,29 @@ Power
 -----
 
 The block takes one supply pair. TopMetal1 straps run north-south over the
-whole block and are its supply pins. The chip's TopMetal2 grid, which runs
-east-west, connects to them by TopVia2 where the two cross. The block draws
-nothing on TopMetal2. Static IR drop inside the block is judged with feed
-points at those crossings. The chip's own drop down to TopMetal1 adds to the
-block's, so the specification's 3% limit is shared out between the two
-levels.
+whole block, 2.2 um wide at a 75.6 um pitch for each net, and are its supply
+pins. The block draws nothing on TopMetal2, which is left to the chip grid.
+
+We assume a chip grid of east-west TopMetal2 straps for each net every
+150 um, the first VDD strap 37.5 um above the die's south edge and each VSS
+strap halfway between two VDD straps, joined to the block's straps by
+TopVia2 wherever they cross. Static IR drop inside the block is judged with
+feed points at exactly those crossings (327 for each net), which
+``scripts/power_sources.tcl`` writes to ``signoff/power_sources.toml`` from
+the power grid. A chip grid with a wider pitch raises the block's drop. The
+chip's own drop down to TopMetal1 adds to the block's, so the specification's
+3% limit is shared out between the two levels.
+
+Hand-off views
+--------------
+
+``make views`` collects under ``build/handoff/`` the GDS, the netlist, the
+SPEF, the abstract LEF, one Liberty view for each of the slow and fast
+corners (each written in a session with only its own corner loaded), the pin
+order, the SDC of both modes and the skew schedule with the arrivals achieved
+at both corners.
+
+The clock trees and the schedule are described in the plan. The chip sees
+the block's clock ports with the insertion delay of its trees, about 2.2 ns
+at the slow corner to the registers' mean on all three clocks, and must
+balance its own registers that talk to the port registers against that mean.

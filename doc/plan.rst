@@ -394,23 +394,44 @@ lands on the TopMetal1 straps, given in the integration notes.
 Clock tree and skew schedule
 ----------------------------
 
-``clk_core`` enters at the north end of the spine. Its trunk runs on
-TopMetal1 and Metal5 with double width and spacing to a root in band A and
-on to both bands. The insertion delay target is 2.7 ns at the slow corner.
+The schedule has one entry that moves a clock: every SRAM clock pin is
+1.1 ns early against the mean register arrival of its clock. The macro data
+inputs need 1.03 ns of hold at the slow corner. With the launching flop's
+derated clock-to-Q of 0.32 ns, 0.12 ns of variation on the unshared clock
+path and 50 ps of uncertainty, 1.1 ns leaves about 0.2 ns of hold slack.
+Without it about 600 input pins would need delay cells, and the read path
+would keep only about 0.6 ns. Port registers and both trigger stages stay at
+zero offset, because the port budgets count from the mean. The written
+schedule, with each reason, is ``flow/skew_schedule.tsv``. Further entries
+come only from timing reports.
 
-The schedule has one entry to start with: every macro clock pin is 1.1 ns
-early against the mean register arrival of its clock. The macro data inputs
-need 1.03 ns of hold at the slow corner. With the launching flop's derated
-clock-to-Q of 0.32 ns, 0.12 ns of variation on the unshared clock path and
-50 ps of uncertainty, 1.1 ns leaves about 0.2 ns of hold slack. Without it
-about 600 input pins would need delay cells, and the read path would keep
-only about 0.6 ns. Address and enable setup at the macro keep over 5 ns, and
-read-capture hold at the fast corner keeps over 1.5 ns.
+The trees are built in this order:
 
-In ``scan_shift`` one clock reaches all three trees, so the ``clk_ro`` and
-``clk_apb`` roots are padded until their register means match ``clk_core``'s.
-Port registers and both trigger stages stay at zero offset. Further entries
-come only from timing reports, each with its reason.
+- Clock gates that drive more than 64 flops are cloned, so that every copy
+  drives at most 48 flops that lie together. Several gates would otherwise
+  clock a few hundred flops along a whole band, such as the latency buffer's
+  input and capture flops under six macros.
+- The register trees are built with sg13g2_buf_16 and sg13g2_buf_8, leaf
+  clusters of at most 8 sinks (the kit's fanout limit, which holds on clock
+  nets too) and buffers 250 um apart. Clock nets are routed on Metal4 to
+  TopMetal1, and the tree is estimated on Metal4.
+- The SRAM clock pins are kept off the register trees. They get a tree of
+  their own from the port, with one buf_16 at the port, one for each macro
+  row and a buf_8 at each pin, which reaches the pins in 0.9 to 1.05 ns.
+- Delay cells between each port and its register tree's root raise the
+  register mean until the latest SRAM pin is 1.1 ns early. This puts the
+  ``clk_core`` mean at about 2.19 ns and leaves the latest register under
+  the 2.7 ns insertion limit. Delay cells then trim every SRAM pin to within
+  about 70 ps of its target.
+- In ``scan_shift`` one clock reaches all three trees, so the ``clk_ro`` and
+  ``clk_apb`` roots are padded until their register means match
+  ``clk_core``'s. Skew and offsets then hold in both modes.
+- Leaf buffers of port registers that come out more than 80 ps early get a
+  delay cell ahead of them, and late ones move one level up the tree.
+
+``scripts/check_clocks.tcl`` measures insertion, the spread of the
+registers outside the schedule and every offset in both modes, and writes the
+arrivals achieved at both corners for the hand-off.
 
 Timing plan
 -----------
@@ -450,3 +471,36 @@ Test
 Scan uses eight chains, each within one clock domain: six on ``clk_core``,
 one on ``clk_ro`` and one on ``clk_apb``. No chain ends on a synchronizer's
 first stage. Clock gates are open while ``scan_en`` is high.
+
+Every flop is replaced by a scan flop before the power grid is built. The
+chains are stitched after global placement, by location: each domain's flops
+are put in one snake order (band A west to east, then band B east to west,
+in 60 um columns walked alternately up and down), and the ``clk_core`` order
+is cut into six equal parts. A flop that would end a chain on a synchronizer
+stage is moved one place up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 4
+     - ``clk_core``
+     - 1,314 each
+   * - 5
+     - ``clk_core``
+     - 1,315
+   * - 6
+     - ``clk_ro``
+     - 288
+   * - 7
+     - ``clk_apb``
+     - 291
+
+The scan enable reaches all 8,464 flops and every clock gate through its own
+tree of 8-load buffer groups, built in chain order. The flow repairs timing
+with ``scan_en`` and ``test_mode`` free (``sdc/flow.sdc``), so the chains get
+their hold buffers beside the functional paths. ``scripts/check_floorplan.tcl``
+follows every chain in the placed database, and ``scripts/scan_shift.sh``
+shifts a pattern through all eight on the final netlist.

@@ -29,6 +29,10 @@ if {[info exists ::env(CLOCK_CHECK_MODE)]} {
     read_sdc [dict get $modes $mode]
     source $platform_dir/setRC.tcl
 
+    # Without SPEF, clock wires are estimated on Metal4 as in the flow, whose router starts
+    # clock nets there.
+    set_wire_rc -clock -layer Metal4
+
     # PARASITICS
     set routed 0
     foreach net [$block getNets] {
