@@ -152,6 +152,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j 12 --out build/signoff/mutants
 
+.PHONY: coverage
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+fourstate:
+	bash scripts/fourstate_reset.sh
+
 # SCAN SHIFT
 NETLIST ?= $(RESULTS)/8_final.v
 
@@ -160,10 +167,10 @@ scan-shift:
 	bash scripts/scan_shift.sh $(NETLIST)
 
 # CONTINUOUS INTEGRATION
-# Bench and mutants, the four-state reset run, the flow through placement with its floorplan
-# check, and the early constraint check on the placed database. Every check runs even after
+# Bench, mutants and coverage, the four-state reset run, the flow through placement with its
+# floorplan and scan-chain check, and the early constraint check on the placed database. Every check runs even after
 # one has failed, and the last line counts them.
-CI_CHECKS := bench mutants fourstate check-floorplan early
+CI_CHECKS := bench mutants coverage fourstate check-floorplan early
 
 ci:
 	@passed=0; failed=0; \

@@ -81,3 +81,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ro_n", "rst_apb_n"]
 modes = ["func"]
 reason = "each reset port is released through its own two-stage reset synchronizer, and reaches the other domains only through plain two-stage synchronizers that act there as synchronous clears"
+
+# COVERAGE
+# The block is built with 16 merge lanes, and the bench may not override parameters.
+[[coverage.exclude]]
+module = "rwc_merger"
+text = ["group <= complete ? 4'd0 : group_now + 4'd1"]
+reason = "With 16 lanes a crossing is merged in one cycle, so every merge cycle completes and the group count never advances."
+
+[[coverage.exclude]]
+module = "rwc_merger"
+text = ["if (slot < 16) begin"]
+reason = "With 16 lanes every lane maps to a slot below 16, so the guard for lanes past the last sector is only false in narrower builds."
+
+[[coverage.exclude]]
+module = "rwc_window_reader"
+text = ["else if (spacing != 4'd0)"]
+reason = "With 16 lanes the read spacing is loaded as zero, so the countdown between buffer reads never runs."
