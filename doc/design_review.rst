@@ -165,3 +165,34 @@ Second review
      - The interface specifies the position field (bits 22 to 12), the
        sector as the slot number and the 16 sectors as a ring.
      - ``test=overlap`` (sector 15 and 0 repeats)
+
+Open findings
+-------------
+
+Found after the second review, while coverage was raised. Not fixed in the
+frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - OF1
+     - ``l1a_accept`` high in every ``clk_core`` cycle with the accept queue
+       full. The window reader skips its take in any cycle in which an
+       arriving accept is discarded, so that the two discards are never
+       counted in one cycle. Such a stream discards an accept in every cycle
+       and the reader never takes the queue's head: in a scratch run with
+       3,000 accepts in a row, 8 accepts waited 24.7 us and then left
+       truncated with no items.
+     - low
+     - None yet. Accepts from the TTC decoder come at most once per
+       crossing (three cycles), and the reader then takes in the other two
+       cycles. A fix counts two discards in one cycle and lets the take go
+       ahead.
+     - not covered by the bench, which keeps accepts at most one per
+       crossing in this case

@@ -283,6 +283,11 @@ when 32 events are waiting as the window reader takes it. A discarded accept
 produces no event and is counted in ``LOST``. Queued events are never
 changed by a discard. The receiver sees the loss as a gap in L1 IDs.
 
+Accepts are expected at most once per crossing, as the TTC decoder gives
+them. With 8 accepts waiting, a stream of accepts in consecutive cycles holds
+the window reader back, because it does not take an accept in a cycle in
+which an arriving one is discarded (open finding OF1 of the design review).
+
 The window reader needs a record for each held crossing. 64 records are
 shared by all queued events, and a crossing already used by a queued event
 shares its record. When none is free the crossing is not held.
