@@ -27,25 +27,31 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# A margin of 20% leaves room for the detailed routes, which come out longer than the global
+# ones. The first pass with 10% still left 33 violations after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
-# FILLER
-# Filler goes in before detailed routing so that the router sees the final rows.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 write_db $results/7_global_route.odb
 
 # DETAILED ROUTE
 set_thread_count 8
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $results/7_1_detail_route.odb
 
 # Diodes for what is left after routing, each round followed by the router over the changes.
+# Filler goes in only afterwards, because the diodes need free sites.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.rpt
+
+# FILLER
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
 
 write_db $results/7_route.odb
 stage_time route $start

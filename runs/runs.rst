@@ -2,8 +2,7 @@ Runs
 ====
 
 One line per run that decided something. Slack is at the slow corner in
-``func`` with ideal clocks (no tree yet), 5% OCV and the specification's
-uncertainty. "Placed" uses placement parasitics, "routed est." a trial global
+``func``, with 5% OCV and the specification's uncertainty. "Placed" uses placement parasitics, "routed est." a trial global
 route. Area is standard-cell area without the macros (1,352,565 um2).
 
 .. list-table::
@@ -82,6 +81,43 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - not run
      - 770,196
 
-Hold is read with ideal clocks and is the SRAM data-input hold that the
-macro clock offset of the skew schedule covers once the tree is built. No run
-has reached routing, so there is no DRC count yet.
+   * - ``place`` chains stitched, scan enable tree
+     - 14bfb95
+     - placement
+     - +0.329 (routed est. +0.147)
+     - 0 (routed est. 0)
+     - -0.294 at fast
+     - none
+     - not run
+     - 782,231
+   * - ``cts`` first attempt (taps on the register tree)
+     - 14bfb95
+     - clock tree
+     - +0.202
+     - 0
+     - +0.093 at fast
+     - not run
+     - not run
+     - not read
+   * - ``cts`` gate clones, SRAM tree, root pads
+     - 688421c
+     - clock tree
+     - +0.206
+     - 0
+     - +0.099 at fast
+     - not run
+     - not run
+     - 886,935
+   * - ``route1`` first detailed route (lost)
+     - 688421c
+     - detailed route
+     - +0.009 at global route
+     - 0
+     - +0.019 at global route
+     - none
+     - 0 router markers, 33 antennas
+     - not read
+
+Placement rows read hold with ideal clocks: that is the SRAM data-input hold
+that the macro clock offset of the skew schedule covers once the tree is
+built. From the tree stage on, clocks are propagated.
