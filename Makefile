@@ -13,7 +13,7 @@ REPORTS  := $(FLOW)/reports
 STAMPS   := $(FLOW)/stamps
 OPENROAD := openroad -exit -no_splash -threads 8
 
-.PHONY: synth floorplan scan pdn place cts route final views signoff check-floorplan early bench mutants fourstate ci FORCE
+.PHONY: synth floorplan scan pdn place cts route eco final views signoff check-floorplan early bench mutants fourstate ci FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -22,6 +22,7 @@ pdn:       $(RESULTS)/4_pdn.odb
 place:     $(RESULTS)/5_place.odb
 cts:       $(RESULTS)/6_cts.odb
 route:     $(RESULTS)/7_route.odb
+eco:       $(RESULTS)/7_2_eco.odb
 final:     $(RESULTS)/8_final.gds
 
 # CONTENT STAMPS
@@ -47,8 +48,10 @@ $(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_schedule.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/route.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
-$(STAMPS)/final.sha1: $(STAMPS)/route.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/final.tcl)
+$(STAMPS)/eco.sha1: $(STAMPS)/route.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_fanout.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+$(STAMPS)/final.sha1: $(STAMPS)/eco.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/final.tcl flow/picture_final.tcl)
 
 # SYNTHESIS
 # ORFS runs synthesis only, with its folders under build/flow. Its own date checks are bypassed by
@@ -94,8 +97,15 @@ SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 # The SRAM layouts hold bit-cell kit cells that are empty in the GDS by design.
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_route.odb
+# The routed design is extracted by the sign-off command and repaired once more, and only the
+# changed nets are routed again.
+$(RESULTS)/7_2_eco.odb: $(STAMPS)/eco.sha1 | $(RESULTS)/7_route.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_route --out build/signoff/eco_parasitics
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_2_eco.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_final.tcl 2>&1 | tee $(LOGS)/picture_final.log
 	mkdir -p $(FLOW)/objects
 	cp $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(FLOW)/objects/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \

@@ -4,7 +4,9 @@ source flow/load.tcl
 # REPORT name other files for a test of the check itself. SPEF_SLOW and SPEF_FAST give extracted
 # parasitics, which are estimated without them.
 set config [open signoff/logrunner_rwc.toml]
-if {![regexp -line {^odb\s*=\s*"([^"]+)"} [read $config] -> final_odb]} { error "signoff/logrunner_rwc.toml names no odb" }
+set text [read $config]
+if {![regexp -line {^odb\s*=\s*"([^"]+)"} $text -> final_odb]} { error "signoff/logrunner_rwc.toml names no odb" }
+if {[regexp -line {^layout\s*=\s*"([^"]+)"} $text -> layout]} { set final_odb [string map [list {$layout} $layout] $final_odb] }
 close $config
 set odb      [expr {[info exists ::env(ODB)] ? $::env(ODB) : $final_odb}]
 set schedule [expr {[info exists ::env(SCHEDULE)] ? $::env(SCHEDULE) : "flow/skew_schedule.tsv"}]

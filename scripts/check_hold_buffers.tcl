@@ -3,7 +3,9 @@ source flow/load.tcl
 # The database is the one that sign-off judges, as its configuration names it. ODB names another
 # for a test of the check itself.
 set config [open signoff/logrunner_rwc.toml]
-if {![regexp -line {^odb\s*=\s*"([^"]+)"} [read $config] -> final_odb]} { error "signoff/logrunner_rwc.toml names no odb" }
+set text [read $config]
+if {![regexp -line {^odb\s*=\s*"([^"]+)"} $text -> final_odb]} { error "signoff/logrunner_rwc.toml names no odb" }
+if {[regexp -line {^layout\s*=\s*"([^"]+)"} $text -> layout]} { set final_odb [string map [list {$layout} $layout] $final_odb] }
 close $config
 set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : $final_odb}]
 if {![file exists $odb]} {

@@ -2,9 +2,13 @@ include = ["signoff/logrunner_rwc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The ECO stage reads this configuration's extraction of the routed database (-D layout=7_route).
+[vars]
+layout = "8_final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/8_final.odb"
+odb = "build/flow/results/$layout.odb"
 gds = "build/flow/results/8_final.gds"
 
 [[macro]]
@@ -50,6 +54,12 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, so the two low address bits are not decoded, and no writable register is wider than 16 bits"
 
 # CROSSINGS
 [[crossing]]
