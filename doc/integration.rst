@@ -10,8 +10,8 @@ registers are specified in the interface document.
 Outline and pins
 ----------------
 
-The outline is a 2:1 rectangle, long side east-west. The current figures come
-from the placement run recorded under ``runs/place3``:
+The outline is a 2:1 rectangle, long side east-west, fixed since RTL freeze
+(commit 18db89e):
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,6 @@ from the placement run recorded under ``runs/place3``:
      - Metal1 to TopMetal1
    * - supply pins
      - VDD and VSS on TopMetal1 straps
-
-The outline is fixed at RTL freeze. Until then it follows the synthesized
-area at 53% starting utilization.
 
 .. list-table::
    :header-rows: 1

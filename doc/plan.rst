@@ -349,8 +349,27 @@ floorplan script computes the core from the synthesized area:
    core area = (macro area + standard-cell area) / 0.53,
    height = sqrt(core area / 2), width = 2 x height.
 
-The macros take 1.353 mm2. With the first synthesis the outline is set, and
-it is fixed at RTL freeze.
+The macros take 1.353 mm2. The RTL is frozen at commit 18db89e, and the
+outline that its synthesis gives is fixed from then on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells at floorplan (synthesized, before scan)
+     - 621,051 um2
+   * - macros
+     - 1,352,565 um2
+   * - core area at 53%
+     - (621,051 + 1,352,565) / 0.53 = 3,723,804 um2
+   * - core
+     - 2729.28 x 1364.58 um (361 rows of 3.78 um, 3,724,321 um2)
+   * - die, with the margins to the core
+     - 2738.88 x 1372.14 um, 3,758,127 um2
+
+The core height is sqrt(core area / 2) rounded to whole rows, and the width
+is twice the height. The outline never grows after freeze.
 
 We use three macro rows and two logic bands, so every macro faces logic and
 the wide buses enter between rows.
