@@ -117,6 +117,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 router markers, 33 antennas
      - not read
+   * - ``route`` second route (filler after diodes)
+     - 18fa2aa
+     - detailed route
+     - +0.009 at global route
+     - 0
+     - +0.019 at global route
+     - none
+     - 0 router markers, 0 antennas
+     - not read
+   * - ``signoff1`` whole sign-off run, no ECO
+     - 08d6313
+     - sign-off
+     - -1.541
+     - -44.61
+     - +0.029 (fast, ``scan_shift``)
+     - none
+     - 0 (KLayout deck), LVS clean
+     - 888,337
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is
