@@ -118,7 +118,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - 0 router markers, 33 antennas
      - not read
    * - ``route`` second route (filler after diodes)
-     - 18fa2aa
+     - bb7f040
      - detailed route
      - +0.009 at global route
      - 0
@@ -127,7 +127,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - 0 router markers, 0 antennas
      - not read
    * - ``signoff1`` whole sign-off run, no ECO
-     - 08d6313
+     - bb7f040
      - sign-off
      - -1.541
      - -44.61

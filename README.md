@@ -23,20 +23,20 @@ run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, slow corner, `func` | met | -1.541 ns, 117 endpoints (long nets, see the record) | `runs/signoff1` | 08d6313 |
-| setup, `scan_shift` | met | +30.65 ns | `runs/signoff1` | 08d6313 |
-| hold, both modes, all corners | met | +0.029 ns at worst (fast, `scan_shift`) | `runs/signoff1` | 08d6313 |
-| slew, capacitance, fanout | Liberty limits | 63 slew, 66 capacitance, 1 clock fanout miss | `runs/signoff1` | 08d6313 |
-| clock-pin slew (typical) | 150 ps | 242 ps on 45 event-queue pins | `runs/signoff1` | 08d6313 |
-| insertion delay | 2.7 ns or less | 2.580 ns (`clk_core`), 2.211 (`clk_ro`), 2.244 (`clk_apb`) | `runs/signoff1`, own check | 08d6313 |
-| skew outside the schedule | 0.6 ns or less | 0.515 ns (`func`), 0.534 ns (`scan_shift`) | `runs/signoff1`, own check | 08d6313 |
-| schedule offsets | within 0.15 ns | SRAM pins 0.110 / 0.122 ns off, trigger stages 0.123 ns; `clk_core` port registers 0.181 ns off (miss) | `runs/signoff1`, own check | 08d6313 |
-| pass-through flops | zero offset | within 0.123 ns | `runs/signoff1`, own check | 08d6313 |
-| hold buffers | 10% of cell area or less | 2.07% (1,123 cells) | `runs/signoff1`, own check | 08d6313 |
-| static IR drop | 3% or less per rail | 0.10% (1.2 mV) | `runs/signoff1` | 08d6313 |
-| DRC, LVS | clean | 0 markers, LVS clean | `runs/signoff1` | 08d6313 |
+| setup, slow corner, `func` | met | -1.541 ns, 117 endpoints (long nets, see the record) | `runs/signoff1` | bb7f040 |
+| setup, `scan_shift` | met | +30.65 ns | `runs/signoff1` | bb7f040 |
+| hold, both modes, all corners | met | +0.029 ns at worst (fast, `scan_shift`) | `runs/signoff1` | bb7f040 |
+| slew, capacitance, fanout | Liberty limits | 63 slew, 66 capacitance, 1 clock fanout miss | `runs/signoff1` | bb7f040 |
+| clock-pin slew (typical) | 150 ps | 242 ps on 45 event-queue pins | `runs/signoff1` | bb7f040 |
+| insertion delay | 2.7 ns or less | 2.580 ns (`clk_core`), 2.211 (`clk_ro`), 2.244 (`clk_apb`) | `runs/signoff1`, own check | bb7f040 |
+| skew outside the schedule | 0.6 ns or less | 0.515 ns (`func`), 0.534 ns (`scan_shift`) | `runs/signoff1`, own check | bb7f040 |
+| schedule offsets | within 0.15 ns | SRAM pins 0.110 / 0.122 ns off, trigger stages 0.123 ns; `clk_core` port registers 0.181 ns off (miss) | `runs/signoff1`, own check | bb7f040 |
+| pass-through flops | zero offset | within 0.123 ns | `runs/signoff1`, own check | bb7f040 |
+| hold buffers | 10% of cell area or less | 2.07% (1,123 cells) | `runs/signoff1`, own check | bb7f040 |
+| static IR drop | 3% or less per rail | 0.10% (1.2 mV) | `runs/signoff1` | bb7f040 |
+| DRC, LVS | clean | 0 markers, LVS clean | `runs/signoff1` | bb7f040 |
 | full-event header interval | 16 crossings or less | 15.631 | bench `test=workload` | fb7a677 |
-| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis | `runs/signoff1` | 08d6313 |
+| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis | `runs/signoff1` | bb7f040 |
 | coverage | 90% of lines and branches | 100% and 100% | `make coverage` | 08d6313 |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `make mutants` | 08d6313 |
 
