@@ -1,8 +1,9 @@
 First whole sign-off run
 ========================
 
-``make signoff`` ran the flow to GDS (flow of commit bb7f040, no ECO yet) and ``signoff run signoff/logrunner_rwc.toml -j 12 --record``, every
-check in both modes at the slow, typical and fast corners on extracted
+``make signoff`` ran the flow to GDS (flow of commit bb7f040, no ECO yet)
+and ``signoff run signoff/logrunner_rwc.toml -j 12 --record``, every check
+in both modes at the slow, typical and fast corners on extracted
 parasitics. It took about 50 minutes, 43 of them in the DRC deck. The
 verdict was::
 
