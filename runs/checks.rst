@@ -112,8 +112,9 @@ damaged copy, one box was drawn on 134/0 in the top cell and one label on
 The label is counted once for every placed inverter. The script exited with 1,
 and it also fails on a missing GDS or layer map.
 
-None of the three checks has run on a final database or GDS yet, and the clock
-check has not yet read extracted parasitics.
+The three checks were written before a final database existed. Their first
+runs on one, with the sign-off extraction for the clock check, are in the
+record of the first whole sign-off run (``runs/signoff1``).
 
 Scan shift simulation
 ---------------------
