@@ -50,7 +50,7 @@ $(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/route.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/eco.sha1: $(STAMPS)/route.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/eco.tcl flow/clock_arrival.tcl flow/clock_fanout.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
-$(STAMPS)/final.sha1: $(STAMPS)/eco.sha1 FORCE
+$(STAMPS)/final.sha1: $(STAMPS)/route.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/final.tcl flow/picture_final.tcl)
 
 # SYNTHESIS
@@ -98,12 +98,13 @@ SRAM_MACROS  := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # The routed design is extracted by the sign-off command and repaired once more, and only the
-# changed nets are routed again.
+# changed nets are routed again. The ECO is not yet in the chain to GDS, because its first
+# version made timing worse (runs/eco1).
 $(RESULTS)/7_2_eco.odb: $(STAMPS)/eco.sha1 | $(RESULTS)/7_route.odb
 	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=7_route --out build/signoff/eco_parasitics
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_2_eco.odb
+$(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_route.odb
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_final.tcl 2>&1 | tee $(LOGS)/picture_final.log
 	mkdir -p $(FLOW)/objects

@@ -135,6 +135,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 (KLayout deck), LVS clean
      - 888,337
+   * - ``eco1`` first ECO, timing checks of a stopped sign-off run
+     - 18fa2aa
+     - ECO on the routed database
+     - -1.886
+     - -60.01
+     - -0.281 (slow), 33 endpoints at fast
+     - none
+     - not run
+     - not read
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

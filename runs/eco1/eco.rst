@@ -1,0 +1,61 @@
+First ECO on the routed database
+================================
+
+The ECO stage read the sign-off extraction of the routed database (the
+layout of ``runs/signoff1``), split the two clock nets over the fanout limit
+and 15 clock leaf nets whose sinks saw more than 0.18 ns of slew at the slow
+corner, and ran repair_design (20% slew and capacitance margin) and
+repair_timing (0.15 ns setup margin) on those parasitics. It then routed the
+1,570 changed nets again, with three rounds of antenna diodes, in 28
+minutes::
+
+    [INFO RSZ-0038] Inserted 161 buffers in 191 nets.
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    ECO: 770 cells new, resized or moved, 1570 nets to route again
+
+A whole sign-off run was started on the result and stopped after the timing
+checks, because they showed the ECO had made timing worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - ``runs/signoff1``
+     - after the first ECO
+   * - setup WNS, ``func``
+     - -1.541 ns, 117 endpoints
+     - -1.886 ns, 105 endpoints
+   * - hold WNS, both modes
+     - +0.029 ns (fast)
+     - -0.281 ns, 16 endpoints (33 at fast)
+   * - slew misses
+     - 63
+     - 103
+   * - capacitance misses
+     - 66
+     - 30
+   * - clock fanout misses
+     - 1
+     - 0
+   * - structure, antenna, equivalence, crossings, bench
+     - pass (structure after the allow list)
+     - pass
+
+Diagnosis
+---------
+
+The resizer had parasitics only for the nets in the extraction. Every net
+that it created or changed fell back to wire-load models (EST-0027), so the
+new buffers were sized for loads they do not see, and the split clock leaves
+had no wire delay in the hold repair. The hold misses are scan paths between
+event-queue slots, from a flop on an unchanged leaf to a flop on a split one
+(``u_event_queue.g_slot[0].data[43]`` to ``u_event_queue.g_slot[28].data[24]``
+at the scan data pin, -0.281 ns).
+
+Fix that followed
+-----------------
+
+Placement estimates are made before the extraction is read, so that each
+new or changed net gets an estimate of its own. The layout of
+``runs/signoff1`` stays the best routed database until an ECO beats it.

@@ -44,12 +44,14 @@ Own checks are figures from the project's scripts on the sign-off
 extraction of the same layout. SRAM timing rests on the kit's Liberty views
 of the macros.
 
-The ECO stage (`make eco`) repairs the slack, slew, capacitance, fanout and
-clock-slew misses on the routed database with sign-off's parasitics. Known
-weaknesses: the window reader can starve under accepts in every cycle with a
-full accept queue (open finding OF1 in the design review), one control
-mutant survives (`u_window_reader.try_hit` held at 1), and the clk_core port
-registers' offsets are not yet within 0.15 ns.
+The misses in setup, slew and capacitance come from long nets whose
+coupling capacitance the flow's estimates left out. A first ECO on the routed
+database with the sign-off extraction (`make eco`) made timing worse and is
+not in the chain to GDS (`runs/eco1`). Known weaknesses: the window reader
+can starve under accepts in every cycle with a full accept queue (open
+finding OF1 in the design review), one control mutant survives
+(`u_window_reader.try_hit` held at 1), and the `clk_core` port registers'
+offsets are not yet within 0.15 ns.
 
 ## Tools
 
@@ -72,7 +74,8 @@ placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make fourstate` | Icarus four-state reset simulation of the RTL |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and chain stitching |
-| `make cts`, `make route`, `make eco`, `make final` | clock trees with the skew schedule, routing, ECO, GDS |
+| `make cts`, `make route`, `make final` | clock trees with the skew schedule, routing, GDS |
+| `make eco` | repair of the routed database on sign-off's extraction, not yet in the chain (`runs/eco1`) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows, layers, supplies, chains, constraints |
 | `make early` | constraint and tap check on the placed database |
 | `make signoff` | the flow to GDS, every sign-off check, and the own checks below |
