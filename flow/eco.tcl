@@ -9,10 +9,6 @@ set block [ord::get_db_block]
 # The routed database as sign-off extracts it (make eco-parasitics), one file for each corner.
 # The estimates of the earlier stages left out the coupling to neighbouring wires, and the long
 # candidate nets came out up to 1.5 times their estimated capacitance.
-# Placement estimates are made first, so that nets which the repair below creates or changes
-# get an estimate of their own. Without one the resizer fell back to wire-load models, and the
-# first ECO buffered for the wrong loads and missed the hold of the split clock leaves.
-estimate_parasitics -placement
 set parasitics build/signoff/eco_parasitics/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef

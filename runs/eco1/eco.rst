@@ -53,9 +53,14 @@ event-queue slots, from a flop on an unchanged leaf to a flop on a split one
 (``u_event_queue.g_slot[0].data[43]`` to ``u_event_queue.g_slot[28].data[24]``
 at the scan data pin, -0.281 ns).
 
-Fix that followed
------------------
+What was tried next
+-------------------
 
-Placement estimates are made before the extraction is read, so that each
-new or changed net gets an estimate of its own. The layout of
-``runs/signoff1`` stays the best routed database until an ECO beats it.
+Placement estimates were made before the extraction was read, so that new
+nets might get an estimate of their own. The second run gave the same three
+EST-0027 warnings and the same repair counts (770 changed cells, 1,570 nets),
+so it was stopped before routing and the change was taken out again. Reading
+the extraction turns the resizer's own estimates off. A working ECO needs the
+changed nets estimated from their global routes after the repair, or an
+extraction between repair rounds. The layout of ``runs/signoff1`` stays the
+best routed database until an ECO beats it.
