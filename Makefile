@@ -197,7 +197,7 @@ ci:
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command over every check in both modes, and the project's own
-# checks of what the command does not measure. It runs outside CI. Every part runs even after
+# checks of what the command does not measure, the clock check on the command's extraction. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
 SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate views
 
@@ -205,6 +205,8 @@ signoff: final
 	@mkdir -p build/signoff; failed=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
 	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
+	export SPEF_SLOW=build/signoff/logrunner_rwc/parasitics/slow_1p08V_125C.spef; \
+	export SPEF_FAST=build/signoff/logrunner_rwc/parasitics/fast_1p32V_m40C.spef; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: $$check"; }; \
 	done; \
