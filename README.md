@@ -41,7 +41,8 @@ run ended SIGNOFF FAIL, and every miss stands in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `make mutants` | 08d6313 |
 
 Own checks are figures from the project's scripts on the sign-off
-extraction of the same layout. SRAM timing rests on the kit's Liberty views
+extraction of the same layout. The skew schedule with its reasons and the
+arrivals achieved at both corners is `runs/signoff1/skew_schedule.rst`. SRAM timing rests on the kit's Liberty views
 of the macros.
 
 The misses in setup, slew and capacitance come from long nets whose
