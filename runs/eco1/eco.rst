@@ -64,3 +64,18 @@ the extraction turns the resizer's own estimates off. A working ECO needs the
 changed nets estimated from their global routes after the repair, or an
 extraction between repair rounds. The layout of ``runs/signoff1`` stays the
 best routed database until an ECO beats it.
+
+Trial without the clock leaf split
+----------------------------------
+
+A third run kept the fanout split and repair_design but left out the clock
+leaf split, and repaired setup by sizing only (``-skip_buffering``, 0.05 ns
+margin). It changed fewer cells::
+
+    [INFO RSZ-0094] Found 133 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    ECO: 601 cells new, resized or moved, 1316 nets to route again
+
+Its detailed route had not settled after 27 minutes (1 to 17 markers
+between iterations) and was stopped, so it has no sign-off figures. The
+script of this trial was not kept.
