@@ -437,25 +437,102 @@ dict for {entry fields} $entries {
 }
 table $file "" "14 9 16 6 7 48" {entry clock sinks count offset reason} $rows
 
-puts $file "Achieved offsets"
-puts $file "----------------"
-puts $file ""
-dict for {mode data} $figures {
-    set rows {}
-    foreach entry [dict keys $groups] {
-        set row [list $entry]
-        foreach corner {slow fast} {
-            if {[dict exists $data $corner entry $entry]} {
-                lassign [dict get $data $corner entry $entry] count mean low high
-                lappend row [format %+.3f $mean] [format %+.3f $low] [format %+.3f $high]
-            } else {
-                lappend row - - -
-            }
+# Offset of every sink from its clock's register mean
+set offset_of {}
+dict for {mode data} $measured {
+    foreach sink [dict get $data sinks] {
+        lassign $sink pin kind clock slow fast
+        if {$clock eq ""} continue
+        foreach corner {slow fast} time [list $slow $fast] {
+            if {$time eq "" || ![dict exists $figures $mode $corner clock $clock mean]} continue
+            dict set offset_of $pin $mode $corner [expr {$time - [dict get $figures $mode $corner clock $clock mean]}]
         }
-        lappend rows $row
     }
-    table $file "$mode (ns)" "22 13 13 13 13 13 13" {entry {slow mean} {slow min} {slow max} {fast mean} {fast min} {fast max}} $rows
 }
+set entry_of {}
+dict for {entry pins} $groups {
+    foreach pin $pins { dict lappend entry_of $pin $entry }
+}
+set columns {}
+foreach mode [dict keys $measured] {
+    foreach corner {slow fast} { lappend columns [list $mode $corner] }
+}
+
+puts $file "SRAM clock pins"
+puts $file "---------------"
+puts $file ""
+puts $file "Every macro clock pin with the offset written for it and the offset achieved. The last column"
+puts $file "is the larger distance from the written offset at the slow corner over both modes."
+puts $file ""
+set rows {}
+foreach sink [lsort -index 0 $func_sinks] {
+    lassign $sink pin kind clock
+    if {$kind ne "macro" || $clock eq ""} continue
+    set names [expr {[dict exists $entry_of $pin] ? [dict get $entry_of $pin] : {}}]
+    set row [list "``[instance_of $pin]``" [string range $pin [expr {[string last / $pin] + 1}] end] $clock \
+        [expr {[llength $names] ? [join $names {, }] : "none"}]]
+    set target {}
+    if {[llength $names]} {
+        set target [dict get $written [lindex $names 0]]
+        lappend row [format %+.2f $target]
+    } else {
+        lappend row -
+    }
+    set worst {}
+    foreach column $columns {
+        lassign $column mode corner
+        if {![dict exists $offset_of $pin $mode $corner]} {
+            lappend row -
+            continue
+        }
+        set offset [dict get $offset_of $pin $mode $corner]
+        lappend row [format %+.3f $offset]
+        if {$corner eq "slow" && $target ne ""} { lappend worst [expr {abs($offset - $target)}] }
+    }
+    lappend row [expr {[llength $worst] ? [format %.3f [tcl::mathfunc::max {*}$worst]] : "-"}]
+    lappend rows $row
+}
+set header [concat {instance pin clock entry written} [lmap column $columns {join $column " "}] {{off (slow)}}]
+table $file "Offsets (ns)" "25 6 8 11 7 [lrepeat [llength $columns] 8] 7" $header $rows
+
+puts $file "Register groups"
+puts $file "---------------"
+puts $file ""
+puts $file "Flop sinks of each entry, with their count and the range of offsets achieved. The pass-through"
+puts $file "group holds the flops that ``trig_in`` reaches and those that drive ``trig_out``, found from the"
+puts $file "ports, and is held at zero whatever the schedule says."
+puts $file ""
+set rows {}
+dict for {entry pins} $groups {
+    set members {}
+    foreach pin $pins { dict set members $pin 1 }
+    set flops {}
+    set clocks {}
+    foreach sink $func_sinks {
+        lassign $sink pin kind clock
+        if {$kind eq "flop" && [dict exists $members $pin]} {
+            lappend flops $pin
+            dict set clocks $clock 1
+        }
+    }
+    if {![llength $flops]} continue
+    set row [list $entry [join [dict keys $clocks] {, }] [llength $flops] [format %+.2f [dict get $written $entry]]]
+    foreach column $columns {
+        set offsets {}
+        foreach pin $flops {
+            if {[dict exists $offset_of $pin {*}$column]} { lappend offsets [dict get $offset_of $pin {*}$column] }
+        }
+        if {[llength $offsets]} {
+            lassign [stats $offsets] mean low high
+            lappend row [format "%+.3f to %+.3f" $low $high]
+        } else {
+            lappend row -
+        }
+    }
+    lappend rows $row
+}
+set header [concat {entry clock count written} [lmap column $columns {join $column " "}]]
+table $file "Offsets (ns)" "16 9 7 8 [lrepeat [llength $columns] 15]" $header $rows
 
 puts $file "Clocks"
 puts $file "------"
