@@ -89,6 +89,12 @@ From ``make signoff`` on the same layout with the command's extraction
 
 The floorplan check passed, and ``make views`` wrote the hand-off views.
 
+``skew_schedule.rst`` was written again later by the extended table of
+``scripts/check_clocks.tcl`` (commit fd863b7), on the same database and the
+same extraction. Every figure is unchanged. It now lists each SRAM clock pin
+and the range of each register group, where it gave a mean, minimum and
+maximum per entry.
+
 Clock misses
 ------------
 
