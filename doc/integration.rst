@@ -1,17 +1,25 @@
 Logrunner-RWC integration notes
 ===============================
 
-Logrunner-RWC is delivered as one flat hard macro, ``logrunner_rwc``, for
-placement in the chip's trigger readout region between the segment finder
-(west) and the trigger serializers (east). These notes give what the chip
-needs from the block and what the block needs from the chip. Ports and
-registers are specified in the interface document.
+Logrunner-RWC is one flat hard macro, ``logrunner_rwc``, placed in the
+chip's trigger readout region between the segment finder (west) and the
+trigger serializers (east). The candidate bus and the trigger bus come in on
+the west edge and the trigger bus leaves on the east edge. L1 accepts and
+APB come from the north, and the readout stream leaves to the south. Ports
+and registers are specified in the Logrunner-RWC interface, and the clock
+trees and the floorplan in the Logrunner-RWC plan.
+
+Measured figures name the run record they come from. The current layout is
+that of ``runs/signoff2`` (flow of commit 272d135). It passes the sign-off
+command but is not signed off, because two of our own clock checks still
+miss (see "Open items").
 
 Outline and pins
 ----------------
 
-The outline is a 2:1 rectangle, long side east-west, fixed since RTL freeze
-(commit 18db89e):
+The outline was fixed at RTL freeze (commit 18db89e) and does not change
+(the plan, section "Floorplan"). Coordinates are in um from the lower-left
+corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -22,79 +30,236 @@ The outline is a 2:1 rectangle, long side east-west, fixed since RTL freeze
      - 2738.88 x 1372.14 um
    * - core
      - 2729.28 x 1364.58 um
-   * - routing layers
-     - Metal1 to TopMetal1
-   * - supply pins
-     - VDD and VSS on TopMetal1 straps
+   * - layers used by the block
+     - Metal1 to TopMetal1, all obstructed in the abstract over the whole
+       outline
+   * - layer left to the chip
+     - TopMetal2
+   * - signal pins
+     - 805
+
+The pins sit on the die edge, on Metal3 at a 0.84 um pitch on the west and
+east edges and on Metal4 at a 0.96 um pitch on the north and south edges.
+Each group below is continuous and in the order given, from south to north
+on the west and east edges and from west to east on the other two. The
+positions are pin centres in the layout of ``runs/signoff2``.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - ports
      - layer
-   * - west, upper logic band
-     - ``cand_data``, ``cand_bcid``, ``cand_strobe``
+     - span (um)
+     - ports in order
+   * - west
      - Metal3
-   * - west, lower logic band
-     - ``trig_in``
+     - y 514.08 to 620.76
+     - ``trig_in[0]`` to ``trig_in[127]``
+   * - west
      - Metal3
-   * - east, upper logic band
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - y 834.12 to 1166.76
+     - ``cand_data[383]`` to ``cand_data[0]``, ``cand_bcid[11]`` to
+       ``cand_bcid[0]``, ``cand_strobe``
+   * - east
      - Metal3
-   * - east, lower logic band
-     - ``trig_out``
+     - y 402.36 to 509.04
+     - ``trig_out[0]`` to ``trig_out[127]``
+   * - east
      - Metal3
-   * - north, spine
-     - ``clk_core``, ``rst_core_n``, ``l1a_accept``, ``l1a_id``,
-       ``clk_apb``, ``rst_apb_n``, APB
+     - y 833.28 to 847.56
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
+       ``scan_out[0]`` to ``scan_out[7]``
+   * - north
      - Metal4
-   * - south, beside the output FIFO
-     - ``clk_ro``, ``rst_ro_n``, ``ro_ready``, ``ro_valid``, ``ro_data``
+     - x 1598.40 to 1691.52
+     - ``clk_core``, ``rst_core_n``, ``l1a_accept``, ``l1a_id[0]`` to
+       ``l1a_id[11]``, ``clk_apb``, ``rst_apb_n``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0]`` to
+       ``apb_paddr[11]``, ``apb_pwdata[0]`` to ``apb_pwdata[31]``,
+       ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``,
+       ``apb_pslverr``
+   * - south
      - Metal4
+     - x 1734.72 to 1768.32
+     - ``clk_ro``, ``rst_ro_n``, ``ro_ready``, ``ro_valid``, ``ro_data[0]``
+       to ``ro_data[31]``
 
-The floorplan script writes the exact pin order to
-``build/flow/results/pin_order.tcl``, which is part of the hand-off.
-
-Timing at the boundary
-----------------------
-
-Port budgets count from the mean clock arrival at the block's registers, and
-are those of the specification: candidates 3.3 ns, trigger bus 4.2 ns in and
-out, L1 inputs 3.7 ns, APB 20 ns in and out, ``ro_data`` and ``ro_valid``
-5.0 ns, ``ro_ready`` 5.5 ns. The trigger bus passes in exactly two
-``clk_core`` cycles from pin to pin. The block is timed with a
-``sg13g2_buf_4`` driving each input and 10 fF on each output.
-
-``clk_ro`` and ``clk_apb`` are asynchronous to ``clk_core``. The chip must
-not time paths between them through the block. Inside, every crossing is
-bounded by a maximum delay.
-
-Clocks, resets and test
------------------------
-
-Each reset is asynchronous, active low, and must be held for at least 200 ns
-with all three clocks running. In scan shift the tester drives one scan clock
-on all three clock ports, with ``test_mode`` and ``scan_en`` high. Eight
-chains run from ``scan_in[k]`` to ``scan_out[k]``. In functional mode
-``test_mode`` and ``scan_en`` must be tied low by the chip's test controller.
+Note that the trigger bus leaves the east edge about 112 um lower than it
+enters the west edge. The floorplan script (``flow/floorplan.tcl``) writes
+every pin position to ``build/flow/results/pin_order.tcl``, which is part of
+the hand-off.
 
 Power
 -----
 
-The block takes one supply pair. TopMetal1 straps run north-south over the
-whole block, 2.2 um wide at a 75.6 um pitch for each net, and are its supply
-pins. The block draws nothing on TopMetal2, which is left to the chip grid.
+The block has one supply pair, VDD and VSS, at 1.2 V. Its supply pins are
+the TopMetal1 straps of its grid, which run north-south over the full die
+height (``flow/pdn.tcl``):
 
-We assume a chip grid of east-west TopMetal2 straps for each net every
-150 um, the first VDD strap 37.5 um above the die's south edge and each VSS
-strap halfway between two VDD straps, joined to the block's straps by
-TopVia2 wherever they cross. Static IR drop inside the block is judged with
-feed points at exactly those crossings (327 for each net), which
-``scripts/power_sources.tcl`` writes to ``signoff/power_sources.toml`` from
-the power grid. A chip grid with a wider pitch raises the block's drop. The
-chip's own drop down to TopMetal1 adds to the block's, so the specification's
-3% limit is shared out between the two levels.
+- 36 straps of each net, 2.2 um wide at a 75.6 um pitch. The VSS straps are
+  centred at x = 18.4 + 75.6k um and each VDD strap 6.2 um east of its VSS
+  strap (k = 0 to 35).
+- Two short straps of each net near the east edge, east of ``u_lb2`` and
+  ``u_lb5`` (VDD at x = 2703.26 um, VSS at x = 2710.10 um).
+
+The block draws nothing on TopMetal2. We judge its IR drop with the chip
+grid taken as east-west TopMetal2 straps of each net every 150 um, VDD at
+y = 37.5 + 150k um and VSS halfway between them at y = 112.5 + 150k um,
+joined by TopVia2 to every block strap of the same net that they cross.
+Nine straps of each net then cross the block, and each net has 327 feed
+points. ``scripts/power_sources.tcl`` writes them from the grid to
+``signoff/power_sources.toml``. A chip grid with a wider pitch, or with vias
+left out at some crossings, raises the drop inside the block.
+
+The static drop inside the block is 0.11% (1.34 mV) at the workload's
+85.0 mW (``runs/signoff2``), against the specification's 3% per rail. In the
+chip the drops of the two levels add, so the 3% must be shared out between
+them. With the block at 0.11%, the chip's own grid may drop at most 2.89%
+(34.7 mV) down to the feed points.
+
+Timing at the boundary
+----------------------
+
+The port budgets are those of the specification. The minimum delay is 0 ns
+on every port. Each input is driven by an ``sg13g2_buf_4`` and each output
+carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - ``cand_data``, ``cand_strobe``, ``cand_bcid``
+     - ``clk_core``
+     - 3.3
+     -
+   * - ``trig_in``
+     - ``clk_core``
+     - 4.2
+     -
+   * - ``trig_out``
+     - ``clk_core``
+     -
+     - 4.2
+   * - ``l1a_accept``, ``l1a_id``
+     - ``clk_core``
+     - 3.7
+     -
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``clk_apb``
+     - 20
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``clk_apb``
+     -
+     - 20
+   * - ``ro_data``, ``ro_valid``
+     - ``clk_ro``
+     -
+     - 5.0
+   * - ``ro_ready``
+     - ``clk_ro``
+     - 5.5
+     -
+
+Each port is timed against its own clock only. ``clk_ro`` and ``clk_apb``
+are asynchronous to ``clk_core`` and to each other, and every crossing
+between them is inside the block.
+
+Each clock is defined at its pin with no source latency. The budgets count
+from the mean clock arrival at the registers of the port's clock, not from
+the clock pin, and the constraints take as reference the register whose
+arrival is nearest that mean at every corner. The block's registers see each
+clock at the following delays after the edge at its pin (``runs/signoff2``,
+``func``, and ``scan_shift`` for ``scan_clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - register mean, slow (ns)
+     - register mean, fast (ns)
+     - insertion, slow (ns)
+     - insertion, fast (ns)
+   * - ``clk_core``
+     - 2.211
+     - 0.967
+     - 2.522
+     - 1.110
+   * - ``clk_ro``
+     - 2.295
+     - 0.984
+     - 2.358
+     - 1.007
+   * - ``clk_apb``
+     - 2.271
+     - 0.962
+     - 2.326
+     - 0.988
+   * - ``scan_clk``
+     - 2.216
+     - 0.967
+     - 2.522
+     - 1.110
+
+Insertion is the latest arrival at any clock sink, SRAM pins included,
+against the specification's 2.7 ns at the slow corner. A neighbour gets
+exactly the budget above when its register that talks to the port is
+clocked together with the block's register mean, for ``clk_core`` 2.211 ns
+after the edge at the block's ``clk_core`` pin at the slow corner and
+0.967 ns at the fast corner. The block is closed against the budgets as
+written, so any difference comes out of the neighbour's side. An earlier
+neighbour clock leaves less setup time on the block's outputs and more on
+its inputs, and moves the hold margins the other way.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Every SRAM clock pin is scheduled 1.1 ns early against the register mean of
+its clock (the plan, section "Clock tree and skew schedule"). This is not
+seen at the ports. Port registers and both pass-through stages are held at
+zero offset, so the segment finder and the trigger serializers keep their
+4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff2``
+at the slow corner in ``func`` the ``clk_core`` port registers lie within
+-0.129 to +0.098 ns of the mean and the pass-through stages within -0.121 to
++0.031 ns, inside the 0.15 ns tolerance.
+
+The schedule as delivered lists every entry with its reason, every SRAM clock
+pin with its written and achieved offsets, and the port and pass-through
+groups with their count and range, at both corners in both modes. It is
+written by ``scripts/check_clocks.tcl`` and kept with each run record as
+``runs/<record>/skew_schedule.rst``, now ``runs/signoff2/skew_schedule.rst``.
+
+Resets and test
+---------------
+
+Reset lengths, what each reset does alone, and what the ports do during a
+reset are given in the interface, section "Resets". The resets need no
+order. The testbench asserts them alone and together and releases them in
+random order.
+
+The test ports are described in the interface, section "Test mode". In
+``scan_shift`` the block is timed with one scan clock edge at all three
+clock pins at once, and the roots of ``clk_ro`` and ``clk_apb`` are padded so
+that their register means match ``clk_core``'s. The chip must deliver the
+scan clock to the three clock pins with matched delays, because the worst
+shift hold path, the counter snapshot from ``clk_core`` to ``clk_apb``
+registers, keeps only +0.002 ns at the fast corner (``runs/signoff2``). The
+tester gets 10 ns on each side of the 50 ns scan clock on every port
+(``sdc/scan_shift.sdc``).
+
+Routing over the block
+----------------------
+
+The chip may route over the block on TopMetal2 only, where the block has no
+shape (0 objects in the GDS, ``runs/signoff2``). Two TopMetal2 lines that run
+side by side for more than 50 um must be at least 5 um apart where one of
+them is wider than 5 um (the kit's rule TM2.bR). This holds for power
+straps and rings as well as for signals, and so also for the chip grid's
+straps over the block.
 
 Hand-off views
 --------------
@@ -102,12 +267,25 @@ Hand-off views
 ``make views`` collects under ``build/handoff/`` the GDS, the netlist, the
 SPEF, the abstract LEF, one Liberty view for each of the slow and fast
 corners (each written in a session with only its own corner loaded), the pin
-order, the SDC of both modes and the skew schedule with the arrivals achieved
-at both corners. The schedule of the current layout, as generated by
-``scripts/check_clocks.tcl``, is kept in ``runs/signoff2/skew_schedule.rst``.
+order, the SDC of both modes and the skew schedule.
 
-The clock trees and the schedule are described in the plan. The chip sees
-the block's clock ports with the insertion delay of its trees, about 2.2 ns
-at the slow corner to the registers' mean on all three clocks (2.211 ns on
-``clk_core`` in ``runs/signoff2``), and must
-balance its own registers that talk to the port registers against that mean.
+Open items
+----------
+
+Two of our own clock checks miss on ``runs/signoff2`` and stand in
+``signoff/pending``:
+
+- ``check-clocks.skew_core``: the ``clk_core`` registers outside the
+  schedule spread 0.620 ns in both modes, against 0.6 ns. The spread lies
+  between the ``u_apb_regs.counter_hold`` leaves (-0.309 ns from the mean)
+  and the ``u_merger.previous_*`` leaves (+0.311 ns).
+- ``check-clocks.sram_core``: the SRAM clock pins lie at -1.017 to
+  -1.320 ns in ``func`` and -1.022 to -1.325 ns in ``scan_shift`` against
+  -1.10 ns, worst 0.225 ns off, against a tolerance of 0.15 ns.
+
+Neither is seen at the ports. Setup and hold pass at both corners in both
+modes in the sign-off command, and the port registers and pass-through
+stages are within their tolerance (``runs/signoff2``). Both need a clock trim
+on the extraction, which is not yet in the ECO stage (``runs/eco2``). That
+trim will move the register means and insertion delays above, so the chip
+should take them from the record of the run that closes these items.
