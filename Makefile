@@ -47,7 +47,7 @@ $(STAMPS)/place.sha1: $(STAMPS)/pdn.sha1 FORCE
 $(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_schedule.tcl flow/clock_fanout.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/route.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/eco.sha1: $(STAMPS)/route.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/eco.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/final.sha1: $(STAMPS)/eco.sha1 FORCE

@@ -102,7 +102,19 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
+
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $placed $name]} continue
+    if {[dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Every net on a cell that is new, resized or moved loses its wires, so that the router
 # connects it again. The rest keep theirs.
@@ -135,11 +147,40 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # DETAILED ROUTE OF THE CHANGES
+# The router can stop with DRT-1231 on a pin beside a new cell, on a net that was not touched.
+# The nets of such pins lose their wires too, and the route starts again.
 set_thread_count 8
-detailed_route -output_drc $reports/eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1
+proc route_once {} {
+    global reports pass
+    detailed_route -output_drc $reports/eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+proc route_changes {} {
+    global reports pass block
+    set log $reports/eco_${pass}_route.log
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {tee -file $log route_once} message]} return
+        set stream [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
+        close $stream
+        if {![llength $pins]} { error "detailed route failed: $message" }
+        foreach {line pin} $pins {
+            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} { error "no instance for pin $pin" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            puts "route again: $pin has no access point, its nets lose their wires"
+        }
+    }
+    error "detailed route stopped on pin access $attempt times"
+}
+route_changes
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $reports/eco_${pass}_drc.rpt -droute_end_iter 64 -verbose 1
+    route_changes
 }
 check_antennas -report_file $reports/eco_${pass}_antennas.rpt
 

@@ -16,6 +16,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# CLOCK TRIM
+source flow/clock_trim.tcl
+
 # TIMING REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
