@@ -111,6 +111,26 @@ one logic cell next to it::
     [ERROR DRT-1231] Pin clkbuf_3_7__f_u_apb_regs.hold_clock_clone_3/X does not have access point
 
 The error reaches Tcl only as ``DRT-1231``, without the pin, so the stage
-cannot give those nets new wires by itself. The trim is not in the stage.
-The next attempt checks pin access on every moved cell after legalization,
-before the router runs.
+cannot give those nets new wires by itself.
+
+A third trial (flow of 2e01247 with the trim still in the ECO) ran the router
+under ``tee`` so that the stage reads the failing pins from its own log,
+takes the wires off their nets and starts the router again, up to four
+times. Every cell that repair had left alone was locked during legalization,
+which then moved only the 60 new cells (52 pads and 8 hold buffers, at most
+23 um). The router still stopped on a new pin at each attempt, and its
+violation count at the end of the first iteration grew from 1,102 to
+11,380::
+
+    [ERROR DRT-1231] Pin clkbuf_3_7__f_u_apb_regs.hold_clock_clone_3/X does not have access point
+    [ERROR DRT-1231] Pin clkbuf_3_2__f_u_apb_regs.hold_clock_clone_2/X does not have access point
+    [ERROR DRT-1231] Pin clkbuf_3_1__f_u_apb_regs.hold_clock_clone_2/X does not have access point
+    [ERROR DRT-1231] Pin u_record_table.g_entry\[9\].count\[1\]$_DFFE_PN0P_/SCD does not have access point
+    Error: eco.tcl, 270 detailed route stopped on pin access 4 times
+
+Three pins of the four are outputs of the tree buffers that drive the padded
+``counter_hold`` leaves, so the router fails where many pads join one routed
+tree net. We stopped trimming on the routed database. The trim moved to the
+route stage, on the global routes, before the detailed route (runs/route3).
+The ECO stage kept the locked legalization and the restart on DRT-1231,
+which serve a small repair.
