@@ -149,16 +149,36 @@ layer-rc-check:
 	    | tee build/rc_fit/slacks.txt
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and the SDC of both modes come from the stages above and from sdc/. The
-# Liberty views are written one corner a session, and the abstract LEF with the slow one.
+# The views are built ahead of the sign-off run, whose rebuilt check compares build/handoff/ with
+# the copies committed in views/: the LEF, the three Liberty views and the pin order, each with a
+# first line naming make views. The SPEF and the Liberty views rest on the sign-off command's own
+# extraction of the final layout, run into a folder of its own because a whole run empties its
+# folder first.
+HANDOFF          := build/handoff
+VIEWS_PARASITICS := build/signoff/views_parasitics
+VIEWS_OPENROAD   := VIEWS_PARASITICS=$(VIEWS_PARASITICS)/parasitics openroad -exit -no_splash -threads 4
+
+.PHONY: handoff-schedule
+
 views: $(RESULTS)/8_final.gds
-	CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-	CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
-	mkdir -p build/handoff
-	cp $(RESULTS)/8_final.gds $(RESULTS)/8_final.v $(RESULTS)/8_final.spef $(RESULTS)/logrunner_rwc.lef \
-	    $(RESULTS)/logrunner_rwc_slow.lib $(RESULTS)/logrunner_rwc_fast.lib $(RESULTS)/pin_order.tcl \
-	    sdc/common.sdc sdc/func.sdc sdc/scan_shift.sdc flow/skew_schedule.tsv build/handoff/
-	cp $(REPORTS)/skew_schedule.rst build/handoff/
+	@mkdir -p $(LOGS) $(HANDOFF)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 4 --out $(VIEWS_PARASITICS)
+	CORNER=slow $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+	CORNER=typ $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_typ.log
+	CORNER=fast $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+	cp $(RESULTS)/8_final.gds $(HANDOFF)/logrunner_rwc.gds
+	cp $(RESULTS)/8_final.v $(HANDOFF)/logrunner_rwc.v
+	cp $(RESULTS)/8_final_power.v $(HANDOFF)/logrunner_rwc_power.v
+	cp $(VIEWS_PARASITICS)/parasitics/slow_1p08V_125C.spef $(VIEWS_PARASITICS)/parasitics/typ_1p20V_25C.spef \
+	    $(VIEWS_PARASITICS)/parasitics/fast_1p32V_m40C.spef $(HANDOFF)/
+	{ echo "# logrunner_rwc pin order from the floorplan stage, collected by make views"; \
+	    cat $(RESULTS)/pin_order.tcl; } > $(HANDOFF)/pin_order.tcl
+	cp sdc/common.sdc sdc/func.sdc sdc/scan_shift.sdc flow/skew_schedule.tsv $(HANDOFF)/
+
+# check-clocks writes the schedule with the arrivals achieved on the sign-off extraction, so the
+# report joins the hand-off after the sign-off run.
+handoff-schedule:
+	cp $(REPORTS)/skew_schedule.rst $(HANDOFF)/
 
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
@@ -229,10 +249,11 @@ ci:
 # The flow to GDS, the sign-off command over every check in both modes, and the project's own
 # checks of what the command does not measure, the clock check on the command's extraction. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
-SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate views
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
+	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: views"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
 	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
 	export SPEF_SLOW=build/signoff/logrunner_rwc/parasitics/slow_1p08V_125C.spef; \
