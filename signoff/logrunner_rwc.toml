@@ -17,6 +17,20 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# HAND-OFF VIEWS
+# make views writes them to build/handoff ahead of the run.
+[[rebuilt]]
+committed = "views/logrunner_rwc.lef"
+built = "build/handoff/logrunner_rwc.lef"
+
+[[rebuilt]]
+committed = "views/logrunner_rwc_*.lib"
+built = "build/handoff/logrunner_rwc_*.lib"
+
+[[rebuilt]]
+committed = "views/pin_order.tcl"
+built = "build/handoff/pin_order.tcl"
+
 # SCAN
 # The chains are stitched after placement; the RTL has the scan ports, with the outputs tied low.
 [[inserted]]
