@@ -32,23 +32,47 @@ rename sdc_set_driving_cell set_driving_cell
 # The sign-off command's own extraction of the final layout at this corner.
 read_spef $::env(VIEWS_PARASITICS)/$extraction.spef
 
-# The note names the generator of the copies committed in views/.
-proc write_note {file note} {
+proc read_text {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
+    return $text
+}
+
+# The first line names the generator of the copies committed in views/.
+proc write_text {file note text} {
     set channel [open $file w]
     puts $channel $note
     puts -nonewline $channel $text
     close $channel
 }
 
-# LIBERTY AND LEF
+# LIBERTY
+# write_timing_model gives the supply ports as plain inputs. They are turned into pg_pins with a
+# voltage map, as in the kit's SRAM views, so that the view agrees with the LEF and with the
+# netlist with supply pins.
 set liberty $handoff/logrunner_rwc_$corner.lib
 write_timing_model -library_name logrunner_rwc_$corner $liberty
-write_note $liberty "/* logrunner_rwc at $extraction from the final layout, written by make views */"
+set text [read_text $liberty]
+regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts
+set voltage_maps ""
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    switch [$bterm getSigType] {
+        POWER   { lassign [list primary_power $volts] type level }
+        GROUND  { lassign {primary_ground 0.0} type level }
+        default { continue }
+    }
+    set pg_pin "pg_pin(\"$name\") {\n      pg_type : $type;\n      voltage_name : \"$name\";\n    }"
+    if {![regsub "pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $pg_pin text]} { error "$liberty has no pin $name" }
+    append voltage_maps "  voltage_map ($name, $level);\n"
+}
+regsub {(\n *nom_voltage[^\n]*\n)} $text "\\1$voltage_maps" text
+write_text $liberty "/* logrunner_rwc at $extraction from the final layout, written by make views */" $text
 
+# LEF
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff/logrunner_rwc.lef
-    write_note $handoff/logrunner_rwc.lef "# logrunner_rwc abstract from the final layout, written by make views"
+    set lef $handoff/logrunner_rwc.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    write_text $lef "# logrunner_rwc abstract from the final layout, written by make views" [read_text $lef]
 }
