@@ -158,7 +158,7 @@ HANDOFF          := build/handoff
 VIEWS_PARASITICS := build/signoff/views_parasitics
 VIEWS_OPENROAD   := VIEWS_PARASITICS=$(VIEWS_PARASITICS)/parasitics openroad -exit -no_splash -threads 4
 
-.PHONY: handoff-schedule
+.PHONY: compare-views handoff-schedule
 
 views: $(RESULTS)/8_final.gds
 	@mkdir -p $(LOGS) $(HANDOFF)
@@ -179,6 +179,11 @@ views: $(RESULTS)/8_final.gds
 # report joins the hand-off after the sign-off run.
 handoff-schedule:
 	cp $(REPORTS)/skew_schedule.rst $(HANDOFF)/
+
+# The views against each other and against timing on the final layout, at every corner.
+compare-views:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/compare_views.py 2>&1 | tee $(LOGS)/compare_views.log
 
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
@@ -249,7 +254,7 @@ ci:
 # The flow to GDS, the sign-off command over every check in both modes, and the project's own
 # checks of what the command does not measure, the clock check on the command's extraction. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
-SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
