@@ -19,8 +19,8 @@ read_db $results/8_final.odb
 
 # CONSTRAINTS
 # The functional SDC is read with set_driving_cell switched off. write_timing_model would count the
-# board driver on each clock port into the clock latency of every arc, and the chip times its own
-# driver into the clock pin on top of that.
+# board driver on each clock port into the clock latency of every arc (0.11 to 0.21 ns at the slow
+# corner), and the chip times its own driver into the clock pin on top of that.
 set ::clock_tree_built 1
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}

@@ -177,3 +177,62 @@ edit::
 It also stops when the report is missing. The first version of the parser
 read the report's escaped names as a Tcl list, lost the backslashes and
 stopped on the first real marker net, ``u_record_table.tag_copy[4]``.
+
+Hand-off views
+--------------
+
+``scripts/compare_views.py`` passed on the views of the second layout with
+all 54 items. At each corner it compares 14 Liberty figures with an openroad
+session of that corner on the final database and the hand-off SPEF, and the
+largest gap was 0.8 ps (``ro_valid`` rising at the slow corner, 2.7513 ns in
+the view against 2.7521 ns on the layout).
+
+A copy of the hand-off folder was then damaged twice: ``cand_data[5]`` was
+cut out of the LEF, and the rising clock-to-output table of ``ro_valid`` in
+the slow view was scaled by 1.3::
+
+    HANDOFF_DIR=/tmp/views_damaged make compare-views
+
+    FAIL ports: LEF lacks cand_data[5]
+    FAIL pin_order: cand_data[5] has no LEF pin or no known edge; pin order and LEF differ in cand_data[5]
+    FAIL timing slow output ro_valid clk_ro rise: Liberty 3.5767 ns, layout 2.7521 ns, 824.6 ps apart, limit 55.0 ps
+    CHECK FAILED (3)
+
+The script exited with 1, and make stopped with an error. The first version
+of ``make views`` left VDD and VSS in the Liberty views as plain inputs, which
+the script reported on every corner::
+
+    FAIL ports: Liberty slow has VDD, VSS beyond netlist; Liberty typ has VDD, VSS beyond netlist; Liberty fast has VDD, VSS beyond netlist
+    FAIL supply_pins: Liberty slow has pg_pins none; Liberty typ has pg_pins none; Liberty fast has pg_pins none
+
+A slow view written with the board driver of ``sdc/common.sdc`` still in
+place failed every one of its 14 figures, which shows what the driver on the
+clock ports adds to each arc:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slow corner
+     - view without driver
+     - view with driver
+     - layout
+   * - setup, ``cand_data[0]`` rising
+     - -0.7117 ns
+     - -0.8582 ns
+     - -0.7117 ns
+   * - setup, ``trig_in[0]`` rising
+     - -0.5765 ns
+     - -0.6832 ns
+     - -0.5765 ns
+   * - clock to ``trig_out[0]`` rising
+     - 3.7714 ns
+     - 3.9423 ns
+     - 3.7717 ns
+   * - clock to ``ro_valid`` rising
+     - 2.7513 ns
+     - 2.9648 ns
+     - 2.7521 ns
+
+The script also fails on a missing view (``FAIL views: ... lacks
+typ_1p20V_25C.spef``), a pin-order line that it cannot read, a Liberty view
+without the ``logrunner_rwc`` cell and a missing database.

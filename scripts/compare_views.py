@@ -33,8 +33,8 @@ TIMING_TYPE = {"setup": "setup_rising", "hold": "hold_rising", "output": "rising
 # The setup and hold arcs come from the same timer on the same data and agree to the digits
 # written. A clock-to-output table is interpolated linearly between its load points, which leaves
 # about 1 ps here. 2% or 10 ps is well below what a wrong corner (about 30% between slow and
-# typical) or the board driver on a clock port (about 0.1 ns on clk_core at the slow corner)
-# moves an arc.
+# typical) or the board driver on the clock ports (0.11 to 0.21 ns at the slow corner) moves an
+# arc.
 TOLERANCE_PCT = 2.0
 TOLERANCE_NS = 0.010
 

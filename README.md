@@ -93,7 +93,8 @@ placed database.
 | `make check-clocks` | insertion, skew outside the schedule and every offset, both modes |
 | `make check-hold-buffers`, `make check-topmetal2` | hold-buffer share, no TopMetal2 in the GDS |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
-| `make views` | hand-off views under `build/handoff/` |
+| `make views` | hand-off views under `build/handoff/`, built ahead of the sign-off run, which compares them with `views/` |
+| `make compare-views` | the views against each other and against timing on the final layout at each corner |
 | `make layer-rc`, `make layer-rc-check` | fit the flow's wire values to a sign-off extraction (writes `flow/layer_rc.tcl`) and compare estimate with extraction |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -111,3 +112,4 @@ placed database.
 | `signoff/` | sign-off configuration, the specification's limits, feed points and pending list |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, integration notes, design review |
+| `views/` | LEF, Liberty views and pin order from `make views`, as handed to chip integration |
