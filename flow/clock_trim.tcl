@@ -7,10 +7,10 @@
 # buffer, unless that would make it the latest.
 source flow/clock_arrival.tcl
 
-# On the layout of runs/signoff2 the global-route estimate put the SRAM pins 0.047 ns earlier
-# against the register mean than the extraction did (mean of nine pins, 0.009 to 0.095 ns, in
-# runs/route3), so the target here is 0.05 ns earlier than the scheduled offset.
-set sram_offset -1.15
+# On the layout of runs/signoff2 the global-route estimate put the SRAM pins 0.038 ns earlier
+# against the register mean than the extraction did (mean of the twelve pins, 0.008 to 0.095 ns,
+# in runs/route3), so the target here is 0.04 ns earlier than the scheduled offset.
+set sram_offset -1.14
 set pad_delays {sg13g2_buf_2 0.10 sg13g2_dlygate4sd1_1 0.25 sg13g2_dlygate4sd2_1 0.40}
 set leaf_window 0.55
 
