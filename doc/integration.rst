@@ -293,6 +293,11 @@ under ``build/handoff/``:
        achieved at both corners once ``make check-clocks`` has run
 
 The SPEF files are the sign-off command's own extraction of the final layout.
+The two SDC files source the sign-off command's helper ``/opt/signoff/sdc.tcl``
+for ``at_mean_arrival``, which sets each port budget against the register
+mean of its clock. A chip flow without that command must replace it by a
+clock latency equal to the register means given above, or time the block
+through its Liberty views.
 The LEF gives every signal pin on its edge (Metal3 east and west, Metal4
 north and south), VDD and VSS on their TopMetal1 straps, and obstructions
 over the whole outline on Metal1 to Metal5 and TopMetal1. Each Liberty view
