@@ -10,9 +10,8 @@ and registers are specified in the Logrunner-RWC interface, and the clock
 trees and the floorplan in the Logrunner-RWC plan.
 
 Measured figures name the run record they come from. The current layout is
-that of ``runs/signoff2`` (flow of commit 272d135). It passes the sign-off
-command but is not signed off, because two of our own clock checks still
-miss (see "Open items").
+that of ``runs/signoff3`` (flow of commit e08e578). It is signed off: the
+sign-off command passes on it and so does every one of our own checks.
 
 Outline and pins
 ----------------
@@ -42,7 +41,7 @@ The pins sit on the die edge, on Metal3 at a 0.84 um pitch on the west and
 east edges and on Metal4 at a 0.96 um pitch on the north and south edges.
 Each group below is continuous and in the order given, from south to north
 on the west and east edges and from west to east on the other two. The
-positions are pin centres in the layout of ``runs/signoff2``.
+positions are pin centres in the layout of ``runs/signoff3``.
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +111,7 @@ points. ``scripts/power_sources.tcl`` writes them from the grid to
 left out at some crossings, raises the drop inside the block.
 
 The static drop inside the block is 0.11% (1.34 mV) at the workload's
-85.0 mW (``runs/signoff2``), against the specification's 3% per rail. In the
+85.0 mW (``runs/signoff3``), against the specification's 3% per rail. In the
 chip the drops of the two levels add, so the 3% must be shared out between
 them. With the block at 0.11%, the chip's own grid may drop at most 2.89%
 (34.7 mV) down to the feed points.
@@ -173,7 +172,7 @@ Each clock is defined at its pin with no source latency. The budgets count
 from the mean clock arrival at the registers of the port's clock, not from
 the clock pin, and the constraints take as reference the register whose
 arrival is nearest that mean at every corner. The block's registers see each
-clock at the following delays after the edge at its pin (``runs/signoff2``,
+clock at the following delays after the edge at its pin (``runs/signoff3``,
 ``func``, and ``scan_shift`` for ``scan_clk``):
 
 .. list-table::
@@ -185,32 +184,32 @@ clock at the following delays after the edge at its pin (``runs/signoff2``,
      - insertion, slow (ns)
      - insertion, fast (ns)
    * - ``clk_core``
-     - 2.211
-     - 0.967
-     - 2.522
+     - 2.217
+     - 0.972
+     - 2.525
      - 1.110
    * - ``clk_ro``
-     - 2.295
-     - 0.984
-     - 2.358
-     - 1.007
+     - 2.289
+     - 0.981
+     - 2.355
+     - 1.005
    * - ``clk_apb``
-     - 2.271
+     - 2.273
      - 0.962
      - 2.326
-     - 0.988
+     - 0.985
    * - ``scan_clk``
-     - 2.216
-     - 0.967
-     - 2.522
+     - 2.221
+     - 0.972
+     - 2.525
      - 1.110
 
 Insertion is the latest arrival at any clock sink, SRAM pins included,
 against the specification's 2.7 ns at the slow corner. A neighbour gets
 exactly the budget above when its register that talks to the port is
-clocked together with the block's register mean, for ``clk_core`` 2.211 ns
+clocked together with the block's register mean, for ``clk_core`` 2.217 ns
 after the edge at the block's ``clk_core`` pin at the slow corner and
-0.967 ns at the fast corner. The block is closed against the budgets as
+0.972 ns at the fast corner. The block is closed against the budgets as
 written, so any difference comes out of the neighbour's side. An earlier
 neighbour clock leaves less setup time on the block's outputs and more on
 its inputs, and moves the hold margins the other way.
@@ -222,16 +221,17 @@ Every SRAM clock pin is scheduled 1.1 ns early against the register mean of
 its clock (the plan, section "Clock tree and skew schedule"). This is not
 seen at the ports. Port registers and both pass-through stages are held at
 zero offset, so the segment finder and the trigger serializers keep their
-4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff2``
+4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff3``
 at the slow corner in ``func`` the ``clk_core`` port registers lie within
--0.129 to +0.098 ns of the mean and the pass-through stages within -0.121 to
-+0.031 ns, inside the 0.15 ns tolerance.
+-0.135 to +0.097 ns of the mean and the pass-through stages within -0.135 to
++0.018 ns, inside the 0.15 ns tolerance. The SRAM clock pins lie within
+0.125 ns of their written -1.10 ns in both modes.
 
 The schedule as delivered lists every entry with its reason, every SRAM clock
 pin with its written and achieved offsets, and the port and pass-through
 groups with their count and range, at both corners in both modes. It is
 written by ``scripts/check_clocks.tcl`` and kept with each run record as
-``runs/<record>/skew_schedule.rst``, now ``runs/signoff2/skew_schedule.rst``.
+``runs/<record>/skew_schedule.rst``, now ``runs/signoff3/skew_schedule.rst``.
 
 Resets and test
 ---------------
@@ -245,9 +245,12 @@ The test ports are described in the interface, section "Test mode". In
 ``scan_shift`` the block is timed with one scan clock edge at all three
 clock pins at once, and the roots of ``clk_ro`` and ``clk_apb`` are padded so
 that their register means match ``clk_core``'s. The chip must deliver the
-scan clock to the three clock pins with matched delays, because the worst
-shift hold path, the counter snapshot from ``clk_core`` to ``clk_apb``
-registers, keeps only +0.002 ns at the fast corner (``runs/signoff2``). The
+scan clock to the three clock pins with matched delays, because the shift
+hold paths between the domains keep little margin at the fast corner. The
+worst of them, the output FIFO's write pointer into its ``clk_ro``
+synchronizer, keeps +0.050 ns (``runs/signoff3``). The worst shift hold path
+of all is the removal of ``rst_ro_n`` at its reset synchronizer, +0.024 ns
+against the tester's input timing. The
 tester gets 10 ns on each side of the 50 ns scan clock on every port
 (``sdc/scan_shift.sdc``).
 
@@ -255,7 +258,7 @@ Routing over the block
 ----------------------
 
 The chip may route over the block on TopMetal2 only, where the block has no
-shape (0 objects in the GDS, ``runs/signoff2``). Two TopMetal2 lines that run
+shape (0 objects in the GDS, ``runs/signoff3``). Two TopMetal2 lines that run
 side by side for more than 50 um must be at least 5 um apart where one of
 them is wider than 5 um (the kit's rule TM2.bR). This holds for power
 straps and rings as well as for signals, and so also for the chip grid's
@@ -313,25 +316,18 @@ The LEF, the Liberty views and the pin order are also committed in
 ``make compare-views`` holds the views against each other and, at every
 corner, a few Liberty arcs against timing on the final layout. The schedule
 of the current layout, as generated by ``scripts/check_clocks.tcl``, is kept
-in ``runs/signoff2/skew_schedule.rst``.
+in ``runs/signoff3/skew_schedule.rst``.
 
 Open items
 ----------
 
-Two of our own clock checks miss on ``runs/signoff2`` and stand in
-``signoff/pending``:
+Nothing is open in ``signoff/pending``. Two findings stand, and neither is
+seen at the ports in normal operation:
 
-- ``check-clocks.skew_core``: the ``clk_core`` registers outside the
-  schedule spread 0.620 ns in both modes, against 0.6 ns. The spread lies
-  between the ``u_apb_regs.counter_hold`` leaves (-0.309 ns from the mean)
-  and the ``u_merger.previous_*`` leaves (+0.311 ns).
-- ``check-clocks.sram_core``: the SRAM clock pins lie at -1.017 to
-  -1.320 ns in ``func`` and -1.022 to -1.325 ns in ``scan_shift`` against
-  -1.10 ns, worst 0.225 ns off, against a tolerance of 0.15 ns.
-
-Neither is seen at the ports. Setup and hold pass at both corners in both
-modes in the sign-off command, and the port registers and pass-through
-stages are within their tolerance (``runs/signoff2``). Both need a clock trim
-on the extraction, which is not yet in the ECO stage (``runs/eco2``). That
-trim will move the register means and insertion delays above, so the chip
-should take them from the record of the run that closes these items.
+- The window reader can starve under an accept in every cycle with a full
+  accept queue (open finding OF1 of the design review). The interface
+  expects at most one accept per crossing, and the testbench fails any run
+  that breaks that rule.
+- The port registers and pass-through stages keep only 0.011 ns of their
+  0.15 ns offset tolerance (0.139 ns off zero in ``scan_shift`` at the slow
+  corner). A change to the clock tree must be checked against it.

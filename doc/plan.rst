@@ -454,6 +454,12 @@ The trees are built in this order:
 - Each port-register leaf is trimmed on its own toward the register mean,
   with delay cells, resizing and at most one move to a nearby net of the
   same gated domain.
+- After the first global route of the route stage, every SRAM pin more
+  than 80 ps off its target on the global-route estimate gets the pad
+  (sg13g2_buf_2, sg13g2_dlygate4sd1_1 or sg13g2_dlygate4sd2_1) nearest its
+  error, and every ``clk_core`` leaf whose earliest flop is more than
+  0.55 ns before the latest flop gets a sg13g2_buf_2. The stage's repairs
+  and the detailed route then see the trimmed clocks.
 
 With the fitted wire values the SRAM tree reaches its latest pin (the south
 row) in about 1.46 ns before the root pads. The first pad takes the register
@@ -464,8 +470,13 @@ latest register at 2.69 ns. Repeaters every 400 um on the SRAM tree's runs
 did not help, because each stage adds more than the wire it saves
 (``runs/cts/cts3.rst``). On the extraction of the second layout the register
 tree came out about 0.2 ns faster than estimated and the SRAM tree less so,
-which left SRAM pins up to 0.225 ns early; a trim on the extraction is
-still open.
+which left SRAM pins up to 0.225 ns early. The global-route estimate follows
+the extraction much more closely for offsets against the register mean: it
+puts the SRAM pins 0.008 to 0.095 ns early, 0.038 ns on average. The trim
+therefore aims 0.04 ns before the written offset, at -1.14 ns on the
+estimate. On the third layout it left every SRAM pin within 0.125 ns of its
+written offset and the unscheduled ``clk_core`` registers within 0.506 ns
+(``runs/route3``).
 
 ``scripts/check_clocks.tcl`` measures insertion, the spread of the
 registers outside the schedule and every offset in both modes, and writes the

@@ -198,6 +198,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - see the record
      - 1,020,157
+   * - ``route3`` clock trim on the global routes, ECO passes
+     - e08e578
+     - detailed route and ECO
+     - +0.313 at global route, +0.353 extracted
+     - 0
+     - -0.011 at global route, +0.041 extracted (flow SDC)
+     - none
+     - 0 router markers, 0 antennas
+     - 1,020,146
+   * - ``signoff3`` whole sign-off run of the third layout
+     - e08e578
+     - sign-off
+     - +0.353
+     - 0
+     - +0.024 (fast, ``scan_shift``)
+     - none
+     - 0 markers
+     - 1,020,146
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is
