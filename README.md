@@ -8,7 +8,7 @@ packed event on a 32-bit readout stream through an output FIFO on its own
 clock. A 128-bit trigger bus passes through in two cycles. The block is built
 in IHP SG13G2 at 120.24 MHz as one flat hard macro with nine SRAM macros.
 
-![Routed layout](runs/signoff2/layout.png)
+![Routed layout](runs/signoff3/layout.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the
@@ -17,52 +17,59 @@ design review (`doc/design_review.rst`).
 ## Status
 
 The RTL is frozen at commit 18db89e, and the outline with it (die 2738.88 x
-1372.14 um, 3,758,127 um2; core 2729.28 x 1364.58 um). The second layout
-(flow of commit 272d135, run record `runs/signoff2`) gives SIGNOFF PASS
-from the sign-off command (29 checks passed, run on commit 4e02db0), but it
-is **not signed off**: two of the project's own clock checks miss (skew
-outside the schedule and the SRAM clock offsets), and they stand in
-`signoff/pending`.
+1372.14 um, 3,758,127 um2; core 2729.28 x 1364.58 um). The third layout is
+signed off: `make signoff` in a clean checkout of commit e08e578 gave
+SIGNOFF PASS from the sign-off command (29 checks passed) and every own
+check passed on the same layout (run record `runs/signoff3`).
+`signoff/pending` is empty.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| setup, slow corner, `func` | met | +0.278 ns | `runs/signoff2` | 272d135 |
-| setup, `scan_shift` | met | +34.10 ns | `runs/signoff2` | 272d135 |
-| hold, both modes, all corners | met | +0.002 ns at worst (fast, `scan_shift`); `func` +0.044 | `runs/signoff2` | 272d135 |
-| slew, capacitance, fanout | Liberty limits | no miss | `runs/signoff2` | 272d135 |
-| clock-pin slew (typical) | 150 ps | no miss | `runs/signoff2` | 272d135 |
-| insertion delay | 2.7 ns or less | 2.522 ns (`clk_core`), 2.358 (`clk_ro`), 2.326 (`clk_apb`) | `runs/signoff2`, own check | 272d135 |
-| skew outside the schedule | 0.6 ns or less | 0.620 ns in both modes (miss) | `runs/signoff2`, own check | 272d135 |
-| schedule offsets | within 0.15 ns | SRAM pins up to 0.225 ns early (miss); port registers within 0.134 ns | `runs/signoff2`, own check | 272d135 |
-| pass-through flops | zero offset | within 0.126 ns | `runs/signoff2`, own check | 272d135 |
-| hold buffers | 10% of cell area or less | 2.54% (1,588 cells) | `runs/signoff2`, own check | 272d135 |
-| static IR drop | 3% or less per rail | 0.11% (1.34 mV) | `runs/signoff2` | 272d135 |
-| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | `runs/signoff2` | 272d135 |
-| full-event header interval | 16 crossings or less | 15.631 | `runs/signoff2` (bench `test=workload`) | 272d135 |
-| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis, 46,711 placed cells | `runs/signoff2` | 272d135 |
-| coverage | 90% of lines and branches | 100% and 100% | `runs/signoff2` | 272d135 |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `runs/signoff2` | 272d135 |
+| setup, slow corner, `func` | met | +0.353 ns | `runs/signoff3` | e08e578 |
+| setup, `scan_shift` | met | +34.04 ns | `runs/signoff3` | e08e578 |
+| hold, both modes, all corners | met | +0.024 ns at worst (fast, `scan_shift`); `func` +0.041 (fast) | `runs/signoff3` | e08e578 |
+| slew, capacitance, fanout | Liberty limits | no miss | `runs/signoff3` | e08e578 |
+| clock-pin slew (typical) | 150 ps | no miss | `runs/signoff3` | e08e578 |
+| insertion delay | 2.7 ns or less | 2.525 ns (`clk_core`), 2.355 (`clk_ro`), 2.326 (`clk_apb`) | `runs/signoff3`, own check | e08e578 |
+| skew outside the schedule | 0.6 ns or less | 0.506 ns (`clk_core`, both modes), 0.095 (`clk_ro`), 0.104 (`clk_apb`) | `runs/signoff3`, own check | e08e578 |
+| schedule offsets | within 0.15 ns | SRAM pins within 0.125 ns of -1.10 ns; port registers within 0.139 ns of zero | `runs/signoff3`, own check | e08e578 |
+| pass-through flops | zero offset | within 0.139 ns | `runs/signoff3`, own check | e08e578 |
+| hold buffers | 10% of cell area or less | 2.51% (1,567 cells) | `runs/signoff3`, own check | e08e578 |
+| static IR drop | 3% or less per rail | 0.11% (1.34 mV) | `runs/signoff3` | e08e578 |
+| DRC, LVS | clean | 0 markers (main and extra rules), LVS clean | `runs/signoff3` | e08e578 |
+| no TopMetal2 | none | 0 shapes | `runs/signoff3`, own check | e08e578 |
+| scan shift, four-state reset | pass | 8 chains, 8,464 flops; no unknown control output | `runs/signoff3`, own checks | e08e578 |
+| full-event header interval | 16 crossings or less | 15.631 | `runs/signoff3` (bench `test=workload`) | e08e578 |
+| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis, 46,709 placed cells | `runs/signoff3` | e08e578 |
+| coverage | 90% of lines and branches | 100% and 100% | `runs/signoff3` | e08e578 |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | `runs/signoff3` | e08e578 |
 
 Own checks are figures from the project's scripts on the sign-off
-extraction of the same layout. The skew schedule with its reasons and the
-arrivals achieved at both corners is `runs/signoff2/skew_schedule.rst`. SRAM
-timing rests on the kit's Liberty views of the macros.
+extraction of the same layout, in both modes at the slow and fast corners.
+The skew schedule with its reasons and the arrivals achieved at both corners
+is `runs/signoff3/skew_schedule.rst`. SRAM timing rests on the kit's Liberty
+views of the macros.
 
 The first layout missed setup by 1.541 ns because the flow's wire estimates
 left out coupling; the flow now estimates with values fitted to the
 sign-off extraction (`runs/rc_fit`), and the global-route estimate of the
-second layout came within 7 ps of its extraction (`runs/route2`). The ECO
-stage is in the chain to GDS and works on the sign-off extraction
-(`runs/eco2`). The two open clock misses come from the SRAM clock tree and
-the register tree arriving 0.1 to 0.2 ns apart from their tree-stage
-estimate; the next step is a clock trim in the ECO on the extraction.
+second layout came within 7 ps of its extraction (`runs/route2`). The
+second layout passed the command but missed the clock skew and the SRAM
+clock offsets by up to 0.075 ns, because the register tree came out faster
+on the extraction than on the tree stage's estimate. The route stage now
+trims the SRAM clock pins and the earliest `clk_core` leaves on the global
+routes, before its repairs (`runs/route3`). The ECO stage is in the chain to
+GDS and works on the sign-off extraction (`runs/eco2`); on the third layout
+it found nothing to repair.
+
 Known weaknesses: the window reader can starve under accepts in every cycle
 with a full accept queue (open finding OF1 in the design review; the bench
 fails any run whose accepts come closer than one per crossing), one control
 mutant survives (`u_window_reader.try_hit` stuck at 1 in the logic of
 `records`, which only changes the record number of a crossing that the
 event does not hold and is not seen at the ports, `runs/bench/bench2.rst`),
-and hold in `scan_shift` at the fast corner keeps only 2 ps.
+and the port registers keep only 0.011 ns of the 0.15 ns offset tolerance
+(0.139 ns off zero in `scan_shift`).
 
 ## Tools
 
@@ -85,7 +92,7 @@ placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make fourstate` | Icarus four-state reset simulation of the RTL |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement and chain stitching |
-| `make cts`, `make route`, `make final` | clock trees with the skew schedule, routing, GDS |
+| `make cts`, `make route`, `make final` | clock trees with the skew schedule, routing with the clock trim on the global routes, GDS |
 | `make eco` | two repair passes on the sign-off extraction of the routed database, in the chain to GDS (`runs/eco2`) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows, layers, supplies, chains, constraints |
 | `make early` | constraint and tap check on the placed database |
