@@ -264,6 +264,10 @@ them is wider than 5 um (the kit's rule TM2.bR). This holds for power
 straps and rings as well as for signals, and so also for the chip grid's
 straps over the block.
 
+The block's GDS holds filler cells in every free site but no metal or
+Activ fill, and the kit's density rules were not run on it. The chip's fill
+step must cover the block's area on every layer, TopMetal2 included.
+
 Hand-off views
 --------------
 

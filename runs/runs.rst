@@ -216,6 +216,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 markers
      - 1,020,146
+   * - ``release1`` release check of the third layout
+     - 9f236bb
+     - release
+     - +0.353
+     - 0
+     - +0.024 (fast, ``scan_shift``)
+     - none
+     - 0 markers (main rules)
+     - 1,020,146
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

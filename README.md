@@ -23,6 +23,10 @@ SIGNOFF PASS from the sign-off command (29 checks passed) and every own
 check passed on the same layout (run record `runs/signoff3`).
 `signoff/pending` is empty.
 
+Release 1.0 is commit 9f236bb: `signoff run signoff/logrunner_rwc.toml
+--release` on that commit and the same layout gave SIGNOFF PASS with nothing
+open (run record `runs/release1`).
+
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | setup, slow corner, `func` | met | +0.353 ns | `runs/signoff3` | e08e578 |
