@@ -250,9 +250,8 @@ hold paths between the domains keep little margin at the fast corner. The
 worst of them, the output FIFO's write pointer into its ``clk_ro``
 synchronizer, keeps +0.050 ns (``runs/signoff3``). The worst shift hold path
 of all is the removal of ``rst_ro_n`` at its reset synchronizer, +0.024 ns
-against the tester's input timing. The
-tester gets 10 ns on each side of the 50 ns scan clock on every port
-(``sdc/scan_shift.sdc``).
+against the tester's input timing. The tester gets 10 ns on each side of
+the 50 ns scan clock on every port (``sdc/scan_shift.sdc``).
 
 Routing over the block
 ----------------------
