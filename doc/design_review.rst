@@ -88,8 +88,9 @@ First review
        data pins at the slow corner.
      - medium
      - Macro clock offset of 1.1 ns early in the skew schedule.
-     - routed timing at both corners and the schedule check (first full
-       pass; not run yet)
+     - routed timing at both corners and the schedule check
+       (``runs/signoff3``: SRAM pins within 0.125 ns of -1.10 ns, hold met
+       at both corners)
    * - DR9
      - With ``scan_clk`` on all three ports, the ``clk_ro`` and ``clk_apb``
        registers arrive about 1 ns before the ``clk_core`` ones, so skew
@@ -97,7 +98,8 @@ First review
      - medium
      - The ``clk_ro`` and ``clk_apb`` roots are padded to ``clk_core``'s
        register mean, and the schedule check runs in both modes.
-     - schedule check in ``scan_shift`` (first full pass; not run yet)
+     - schedule check in ``scan_shift`` (``runs/signoff3``: 0.506 ns
+       among the unscheduled registers)
 
 Second review
 -------------
