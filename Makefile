@@ -185,6 +185,15 @@ compare-views:
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) scripts/compare_views.py 2>&1 | tee $(LOGS)/compare_views.log
 
+# CONGESTION MAPS
+# Routing usage per layer on the route stage's global routes, drawn in a window under Xvfb
+# (Debian package xvfb), outside CI.
+.PHONY: congestion
+congestion: $(RESULTS)/7_route.odb
+	@mkdir -p $(LOGS)
+	xvfb-run -a -s "-screen 0 1600x1000x24" openroad -gui -no_splash -threads 8 flow/picture_congestion.tcl 2>&1 \
+	    | tee $(LOGS)/congestion.log
+
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -211,3 +211,28 @@ ns from zero in ``scan_shift``. The padded leaves were chosen by their
 earliest flop only, so a leaf that also drives port registers can move them
 toward the limit. The whole sign-off run of this layout is
 ``runs/signoff3``.
+
+Congestion
+----------
+
+``make congestion`` (``flow/picture_congestion.tcl``) routes the route
+stage's repaired database globally again with the stage's layers and
+adjustments and draws the usage of each layer. It needs a window, so it runs
+under Xvfb, which is why the maps of the second route could not be made. On
+this layout it gave no overflow on any layer::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          211387         85687           40.54%             0 /  0 /  0
+    Metal3          371451        192124           51.72%             0 /  0 /  0
+    Metal4          519913         79759           15.34%             0 /  0 /  0
+    Metal5          745068        169050           22.69%             0 /  0 /  0
+    TopMetal1         137473          4268            3.10%             0 /  0 /  0
+
+The maps (``congestion_Metal2.png`` to ``congestion_Metal5.png``) count the
+tracks that the adjustment takes away, and those under macro blockages and
+the macro grid's straps, as used. An empty area therefore reads about 50% on
+Metal3 and about 15% on Metal4 and Metal5, and the macros read full.
+Metal3 runs close to its adjusted capacity through band A from the west
+edge to the spine and through the middle of band B. Metal4 is busiest in
+the spine and in an arc of band B east of the spine, under ``u_lb5``. The
+east ends of both bands stay lightly used on Metal3 and Metal4.

@@ -81,6 +81,8 @@ The project needs the machine's `signoff` command (sign-off checks; only its
 SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts (in
 `$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2
 kit in `$PDK_ROOT`.
+`make congestion` also needs Xvfb (Debian package `xvfb`), because the
+routing heat map is drawn only in a window.
 
 ## Test
 
@@ -106,6 +108,7 @@ placed database.
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make views` | hand-off views under `build/handoff/`, built ahead of the sign-off run, which compares them with `views/` |
 | `make compare-views` | the views against each other and against timing on the final layout at each corner |
+| `make congestion` | routing usage maps per layer on the route stage's global routes (`runs/route3`) |
 | `make layer-rc`, `make layer-rc-check` | fit the flow's wire values to a sign-off extraction (writes `flow/layer_rc.tcl`) and compare estimate with extraction |
 
 `build/` holds every result and can be a link to a cache folder.
