@@ -194,6 +194,20 @@ congestion: $(RESULTS)/7_route.odb
 	xvfb-run -a -s "-screen 0 1600x1000x24" openroad -gui -no_splash -threads 8 flow/picture_congestion.tcl 2>&1 \
 	    | tee $(LOGS)/congestion.log
 
+# POWER BREAKDOWN
+# Where the power of a sign-off run goes, by group, clock domain, unit and clock-tree structure,
+# from the files that its power check read. POWER_RUN and POWER_REPORT name another run and report.
+POWER_RUN    ?= build/signoff/logrunner_rwc
+POWER_REPORT ?= build/signoff/power_breakdown.txt
+POWER_FACTS  := $(basename $(POWER_REPORT)).facts
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_RUN=$(POWER_RUN) POWER_FACTS=$(POWER_FACTS) openroad -exit -no_splash -threads 4 scripts/power_breakdown.tcl 2>&1 \
+	    | tee $(basename $(POWER_REPORT)).log
+	python3 scripts/power_breakdown.py --run $(POWER_RUN) --facts $(POWER_FACTS) --out $(POWER_REPORT)
+
 # CHECKS
 check-floorplan: $(RESULTS)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
