@@ -45,7 +45,7 @@ $(STAMPS)/pdn.sha1: $(STAMPS)/scan.sha1 FORCE
 $(STAMPS)/place.sha1: $(STAMPS)/pdn.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/place.tcl flow/macro_flops.tcl flow/scan_chains.tcl flow/share_ties.tcl flow/picture.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_schedule.tcl flow/clock_fanout.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_schedule.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/eco.sha1: $(STAMPS)/route.sha1 FORCE
@@ -275,9 +275,10 @@ ci:
 
 # SIGN-OFF
 # The flow to GDS, the sign-off command over every check in both modes, and the project's own
-# checks of what the command does not measure, the clock check on the command's extraction. It runs outside CI. Every part runs even after
+# checks of what the command does not measure, the clock check on the command's extraction, and
+# the power breakdown of the command's power check. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
-SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views power-breakdown
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \

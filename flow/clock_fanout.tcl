@@ -1,8 +1,9 @@
 # CLOCK FANOUT
 # The kit's fanout limit of 8 holds on clock nets. The tree builder leaves more where the upper
 # levels of a small H-tree get no buffers (the clk_apb root drove all 16 of its branch buffers).
-# All loads of such a net move behind new buf_16 cells of at most 8 loads each, so every branch
-# keeps the same delay. Loads are taken in order of x, then y, so that each group lies together.
+# All loads of such a net move behind new buffers of at most 8 loads each, so every branch
+# keeps the same delay. They start as buf_8 and are sized with the rest of the
+# tree. Loads are taken in order of x, then y, so that each group lies together.
 set split 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -18,7 +19,7 @@ foreach net [$block getNets] {
     set groups [expr {([llength $loads] + 7) / 8}]
     for {set group 0} {$group < $groups} {incr group} {
         set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "[$net getName]_split_$group"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "[$net getName]_split_$group"]
         set branch [odb::dbNet_create $block "[$net getName]_split_${group}_net"]
         $branch setSigType CLOCK
         [$buffer findITerm A] connect $net

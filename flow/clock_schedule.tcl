@@ -60,6 +60,50 @@ foreach entry $sram_clock_pins {
     $iterm connect [[$buffer findITerm X] getNet]
     lappend hooks [list $inst_name $pin $clock 0.0 $buffer {}]
 }
+
+# REPEATERS
+# A run of more than 900 um gets a buf_16 at its middle: down the spine from the port to a row,
+# and along a row to the pins on one side of the spine, where the pins beyond the middle move to
+# it. The repeaters pay mostly by unloading the root and row nets, which brought the nearer pins
+# 0.05 to 0.15 ns earlier. At the slow corner a buf_16 with these loads takes about 0.2 ns, which
+# with the fitted clock wire (1.7 ohm/um, 0.19 fF/um) is more than the wire delay that it saves
+# on its own run, so the farthest pin of a row gains little.
+set repeat_length [expr {900 * $dbu}]
+set repeaters 0
+dict for {clock tree} $roots {
+    set root [dict get $tree root]
+    lassign [$root getLocation] root_x root_y
+    dict for {row_key row} [dict get $tree rows] {
+        lassign [$row getLocation] row_x row_y
+        if {abs($row_y - $root_y) > $repeat_length} {
+            set repeater [new_buffer sg13g2_buf_16 sram_clock_spine_${clock}_$row_key [[$root findITerm X] getNet] \
+                [list $root_x [expr {($root_y + $row_y) / 2}]]]
+            [$row findITerm A] connect [[$repeater findITerm X] getNet]
+            incr repeaters
+        }
+        foreach side {-1 1} {
+            set far 0
+            set loads {}
+            foreach iterm [[[$row findITerm X] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set offset [expr {([lindex [$load getLocation] 0] - $row_x) * $side}]
+                if {$offset <= 0} continue
+                lappend loads [list $offset $load]
+                set far [expr {max($far, $offset)}]
+            }
+            if {$far <= $repeat_length} continue
+            set middle [expr {$far / 2}]
+            set repeater [new_buffer sg13g2_buf_16 sram_clock_side_${clock}_${row_key}_[expr {$side < 0 ? "west" : "east"}] \
+                [[$row findITerm X] getNet] [list [expr {$row_x + $side * $middle}] $row_y]]
+            foreach load $loads {
+                if {[lindex $load 0] > $middle} { [[lindex $load 1] findITerm A] connect [[$repeater findITerm X] getNet] }
+            }
+            incr repeaters
+        }
+    }
+}
+puts "SRAM clock repeaters: $repeaters"
 estimate_parasitics -placement
 
 # ROOT PADDING
@@ -328,7 +372,7 @@ for {set round 0} {$round < 10} {incr round} {
                 odb::dbNet_destroy $link
                 dict set pads $leaf_name [lrange $leaf_pads 1 end]
                 dict set no_pads $leaf_name 1
-            } elseif {$size < [llength $leaf_sizes] - 1 && $error < 0.06
+            } elseif {$size < [llength $leaf_sizes] - 1
                       && !([dict exists $sized $leaf_name] && [dict get $sized $leaf_name] < 0)} {
                 dict set sized $leaf_name 1
                 $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]

@@ -83,19 +83,25 @@ detailed_placement
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-# Buffers stand 250 um apart on the long branches.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+# Buffers stand 250 um apart on the long branches. At 600 um the upper nets reached 0.4 ns of slew
+# at the slow corner and clock gates 0.39 ns at typical, for 0.07 ns less insertion. Leaves start as buf_4 and every buffer is
+# sized to its load afterwards (clock_sizing.tcl). Dummy loads are left out, because they only
+# add capacitance to the branches that the sizing then has to drive.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -distance_between_buffers 250 -repair_clock_nets -apply_ndr none
 
-# LEAF CLUSTERS
-# The tree builder clusters sinks only on nets of more than 200, so the gated nets (41 to 48
-# flops) got leaf nets up to 500 um across, and branch buffers legalized beside a macro row drive
-# flops on its far side. The flops of each domain (one clock gate, or a clock's free registers)
-# are therefore grouped again by location, at most 8 within 80 um (width plus height), port
-# registers apart from the others so that their leaves can be trimmed alone. Each group gets a
-# buffer (buf_8, or buf_4 for 4 other flops or fewer) on a net that used to drive flops of the
-# domain, one more level for every flop.
+# LEAF GROUPS
+# The free registers of each clock keep the tree builder's leaves, one level of buffers that
+# drive flops. Two kinds of flops are grouped again by location, at most 8 within 80 um (width
+# plus height):
+# - the flops behind a clock gate, because the builder clusters sinks only on nets of more than
+#   200, so the gated nets got leaf nets up to 500 um across;
+# - the port registers of the free domains, so that their leaves can be trimmed to the register
+#   mean alone;
+# - free flops more than 80 um from the buffer that drives them, where the builder's upper nets
+#   reached single flops up to 780 um away.
 proc location_groups {members size span} {
     set xs [lsort -integer [lmap member $members {lindex $member 0}]]
     set ys [lsort -integer [lmap member $members {lindex $member 1}]]
@@ -112,7 +118,49 @@ proc is_flop {inst} {
     return [string match sg13g2_*df* [[$inst getMaster] getName]]
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr count }
+    }
+    return $count
+}
+
+proc centroid {members} {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+    }
+    return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+proc nearest {entries x y} {
+    set best -1
+    set best_distance -1
+    set index 0
+    foreach entry $entries {
+        set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+set leaf_span [expr {80 * [$block getDbUnitsPerMicron]}]
 set port_registers [port_register_names]
+set tree_leaves {}
 set flops {}
 set parents {}
 set queue {}
@@ -120,18 +168,24 @@ foreach port {clk_core clk_ro clk_apb} { lappend queue [list [[$block findBTerm 
 while {[llength $queue]} {
     lassign [lindex $queue 0] net domain
     set queue [lrange $queue 1 end]
-    set driver_xy {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver_xy [[$iterm getInst] getLocation] }
-    }
+    set driver [driver_of $net]
+    set driver_xy [expr {$driver eq "" ? {0 0} : [$driver getLocation]}]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[is_flop $inst]} {
             set kind [expr {[dict exists $port_registers [$inst getName]] ? "port" : "other"}]
-            dict lappend flops [list $domain $kind] [list {*}[$inst getLocation] $iterm]
-            if {![dict exists $parents $domain [$net getName]]} {
-                dict set parents $domain [$net getName] [list {*}$driver_xy $net]
+            set gated [expr {$domain ni {clk_core clk_ro clk_apb}}]
+            if {!$gated && [$net getName] ne [[[$block findBTerm $domain] getNet] getName]} {
+                dict set tree_leaves $domain [$net getName] $net
+            }
+            lassign [$inst getLocation] flop_x flop_y
+            set far [expr {abs($flop_x - [lindex $driver_xy 0]) + abs($flop_y - [lindex $driver_xy 1]) > $leaf_span}]
+            if {$gated || $kind eq "port" || $far} {
+                dict lappend flops [list $domain $kind] [list {*}[$inst getLocation] $iterm]
+                if {![dict exists $parents $domain [$net getName]]} {
+                    dict set parents $domain [$net getName] [list {*}$driver_xy $net]
+                }
             }
             continue
         }
@@ -146,84 +200,134 @@ while {[llength $queue]} {
     }
 }
 
-set leaf_span [expr {80 * [$block getDbUnitsPerMicron]}]
 set leaves 0
+set removed_gated 0
+set leaf_groups {}
 dict for {key members} $flops {
     lassign $key domain kind
     foreach member $members { [lindex $member 2] disconnect }
     set groups {}
     foreach group [location_groups $members 8 $leaf_span] {
-        set sum_x 0
-        set sum_y 0
-        foreach member $group {
-            incr sum_x [lindex $member 0]
-            incr sum_y [lindex $member 1]
-        }
-        set master [expr {$kind eq "port" || [llength $group] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkleaf_${kind}_$leaves]
-        set leaf [odb::dbNet_create $block clkleaf_${kind}_${leaves}_net]
-        $leaf setSigType CLOCK
-        [$buffer findITerm X] connect $leaf
-        foreach member $group { [lindex $member 2] connect $leaf }
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend groups $buffer
-        incr leaves
+        lassign [centroid $group] x y
+        lappend groups [list $x $y $group]
     }
     dict set leaf_groups $key $groups
 }
 
-# Each former leaf net of a domain first takes its nearest group, so that no tree buffer is left
-# without loads (cells destroyed in odb here made repair_design crash later). The other groups
-# go to the nearest such net with room for another load, else to the nearest of all.
-dict for {domain nets} $parents {
+proc new_leaf {name x y input group} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $leaf
+    foreach member $group { [lindex $member 2] connect $leaf }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# GATED DOMAINS
+# The tree's own leaf buffers below a gate are removed, and the groups hang on the nets that drove
+# them, so that the gated flops keep the depth that the builder balanced against the free
+# registers; hanging them below the old leaves had put the gated domains a level late. Each such
+# net first takes its nearest group, so that no buffer is left without loads, and the other
+# groups go to the nearest net with room for another load, else to the nearest of all.
+set gated_domains [lsort -unique [lmap key [dict keys $leaf_groups] {expr {[lindex $key 0] in {clk_core clk_ro clk_apb} ? [continue] : [lindex $key 0]}}]]
+foreach domain $gated_domains {
+    set feeds {}
+    foreach parent [dict values [dict get $parents $domain]] {
+        lassign $parent x y net
+        set driver [driver_of $net]
+        if {[load_count $net] == 0 && $driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            set feed [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed_gated
+            set net $feed
+            set driver [driver_of $net]
+        }
+        if {$driver eq "" || [dict exists $feeds [$net getName]]} continue
+        dict set feeds [$net getName] [list {*}[$driver getLocation] $net]
+    }
+    set feeds [dict values $feeds]
     set open {}
     foreach kind {port other} {
-        foreach buffer [expr {[dict exists $leaf_groups [list $domain $kind]] ? [dict get $leaf_groups [list $domain $kind]] : {}}] {
-            lappend open [list {*}[$buffer getLocation] $buffer]
+        if {[dict exists $leaf_groups [list $domain $kind]]} {
+            foreach entry [dict get $leaf_groups [list $domain $kind]] { lappend open [list {*}$entry $kind] }
         }
     }
-    foreach parent [dict values $nets] {
-        lassign $parent x y net
-        if {[llength [$net getITerms]] > 1 || ![llength $open]} continue
-        set best 0
-        set best_distance -1
-        set index 0
-        foreach entry $open {
-            set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
-            incr index
-        }
-        [[lindex $open $best 2] findITerm A] connect $net
-        set open [lreplace $open $best $best]
+    foreach feed $feeds {
+        lassign $feed x y net
+        if {[load_count $net] || ![llength $open]} continue
+        set index [nearest $open $x $y]
+        lassign [lindex $open $index] group_x group_y group kind
+        new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
+        incr leaves
+        set open [lreplace $open $index $index]
     }
     foreach entry $open {
-        lassign $entry buffer_x buffer_y buffer
-        set best ""
-        set best_distance -1
-        set best_full ""
-        set best_full_distance -1
-        foreach parent [dict values $nets] {
-            lassign $parent x y net
-            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-            if {$best_full_distance < 0 || $distance < $best_full_distance} {
-                set best_full $net
-                set best_full_distance $distance
-            }
-            if {[llength [$net getITerms]] > 8} continue
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-        if {$best eq ""} { set best $best_full }
-        [$buffer findITerm A] connect $best
+        lassign $entry group_x group_y group kind
+        set roomy [lmap feed $feeds {expr {[load_count [lindex $feed 2]] < 8 ? $feed : [continue]}}]
+        set choice [expr {[llength $roomy] ? $roomy : $feeds}]
+        set net [lindex $choice [nearest $choice $group_x $group_y] 2]
+        new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
+        incr leaves
+    }
+    foreach feed $feeds {
+        if {[load_count [lindex $feed 2]] == 0} { error "clock net [[lindex $feed 2] getName] lost all its loads" }
     }
 }
-puts "leaf buffers: $leaves"
+
+# PORT REGISTERS AND FAR FLOPS OF THE FREE DOMAINS
+# Each group gets a new buffer on a net that drives tree leaves, the level above them, so the
+# group keeps the depth of the other leaves: the nearest such net with room for another load
+# within 150 um, else the nearest one with room at all, so that no net has to be split for fanout
+# and put its whole subtree a level deeper. Distances are taken from the driver of each net,
+# because the builder legalized some leaves far from their flops. Tree leaves left without loads
+# are removed first, which makes room on the nets near the groups; reusing them at the group's
+# centre had put their groups 0.2 ns late, and nets with room further away up to 0.26 ns late.
+set reach [expr {150 * [$block getDbUnitsPerMicron]}]
+set removed 0
+foreach domain {clk_core clk_ro clk_apb} {
+    set groups {}
+    foreach kind {port other} {
+        if {[dict exists $leaf_groups [list $domain $kind]]} {
+            foreach entry [dict get $leaf_groups [list $domain $kind]] { lappend groups [list {*}$entry $kind] }
+        }
+    }
+    if {![llength $groups]} continue
+    set emptied {}
+    set feeds {}
+    dict for {name net} [dict get $tree_leaves $domain] {
+        set leaf [driver_of $net]
+        if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} continue
+        set feed [[$leaf findITerm A] getNet]
+        set feeder [driver_of $feed]
+        if {$feeder eq ""} continue
+        if {[load_count $net] == 0} { lappend emptied [list {*}[$leaf getLocation] $net $leaf] }
+        if {![dict exists $feeds [$feed getName]]} { dict set feeds [$feed getName] [list {*}[$feeder getLocation] $feed] }
+    }
+    set feeds [dict values $feeds]
+    foreach entry $emptied {
+        lassign $entry x y net leaf
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    foreach entry $groups {
+        lassign $entry group_x group_y group kind
+        set roomy [lmap feed $feeds {expr {[load_count [lindex $feed 2]] < 8 ? $feed : [continue]}}]
+        set close [lmap feed $roomy {expr {abs([lindex $feed 0] - $group_x) + abs([lindex $feed 1] - $group_y) <= $reach ? $feed : [continue]}}]
+        set choice [expr {[llength $close] ? $close : ([llength $roomy] ? $roomy : $feeds)}]
+        set net [lindex $choice [nearest $choice $group_x $group_y] 2]
+        new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
+        incr leaves
+    }
+    foreach feed $feeds {
+        if {[load_count [lindex $feed 2]] == 0} { error "clock net [[lindex $feed 2] getName] lost all its loads" }
+    }
+}
+puts "leaf buffers: $leaves new, $removed free and $removed_gated gated tree leaves removed"
 
 # FANOUT
 source flow/clock_fanout.tcl
@@ -231,6 +335,7 @@ source flow/clock_fanout.tcl
 set ::clock_tree_built 1
 read_sdc sdc/flow.sdc
 estimate_parasitics -placement
+source flow/clock_sizing.tcl
 
 write_db $results/6_1_cts_tree.odb
 source flow/clock_schedule.tcl

@@ -17,6 +17,17 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# POWER
+# Release 1.1 targets on the workload at the signed-off period, typical corner. Release 1.0 drew
+# 85.0 mW, 37.05 mW of it in the clock network (runs/power1).
+[[goal]]
+figure = "power_mw"
+max = 72
+
+[[goal]]
+figure = "clock_power_mw"
+max = 24
+
 # HAND-OFF VIEWS
 # make views writes them to build/handoff ahead of the run.
 [[rebuilt]]
