@@ -278,6 +278,26 @@ the configuration (``clk_apb`` to ``clk_core``) and the counter copies
 and the resets. Each crossing is bounded in the constraints by a maximum
 delay of one period of the receiving clock.
 
+Clock gating
+~~~~~~~~~~~~
+
+Register groups that load only on an event are clocked through
+``rwc_clock_gate``, which is open while ``scan_en`` is high. On the workload
+of release 1.0, 3,896 of the 8,464 flops sit behind 47 gates (clones
+merged), and together with their subtrees they draw about 4.1 mW. The
+4,181 free ``clk_core`` flops and the tree above them draw 54.9 mW
+(``runs/power1/baseline.rst``, typical-corner estimates).
+
+The largest group of free flops that idle is the record table: 1,972 flops
+that change about once in 800 cycles. Its tags and item counts load only on
+an allocation or a completion of their own entry. Gating them, with the
+register counters, the packer's item queue and the reader's event fields,
+was built and verified as a change after RTL freeze (151 gates over 1,842
+flops, about 8.6 mW by estimate), but it is not in release 1.1: the smaller
+synthesized area no longer fits the frozen outline at the floorplan's 53%
+starting utilization (``runs/power1/gating.rst``). The RTL of release 1.1 is
+that of release 1.0.
+
 Resets
 ------
 
@@ -424,30 +444,49 @@ zero offset, because the port budgets count from the mean. The written
 schedule, with each reason, is ``flow/skew_schedule.tsv``. Further entries
 come only from timing reports.
 
-The trees are built in this order:
+The trees are built in this order. Release 1.1 rebuilt them for power
+(``runs/cts/cts4.rst``); release 1.0 had a second leaf level over the whole
+register tree and buf_16 cells wherever the builder put them, which took
+37.05 of the block's 85.0 mW (``runs/power1/baseline.rst``).
 
 - Clock gates that drive more than 64 flops are cloned, so that every copy
   drives at most 48 flops that lie together. Several gates would otherwise
   clock a few hundred flops along a whole band, such as the latency buffer's
   input and capture flops under six macros.
-- The register trees are built with sg13g2_buf_16 and sg13g2_buf_8 and
-  buffers 250 um apart. Clock nets are routed on Metal4 to TopMetal1 and
-  estimated with the fitted clock-wire values (see "Wire estimates").
-- The tree builder clusters sinks only on nets of more than 200, so the
-  gated nets (41 to 48 flops) and the far branches got leaves up to 500 um
-  across, with 242 ps of clock-pin slew at the typical corner on the first
-  layout. The flops of each domain (one clock gate, or a clock's ungated
-  registers) are therefore grouped again by location, at most 8 within
-  80 um, port registers apart from the others. Each group gets its own leaf
-  buffer on the nearest former leaf net, so every flop gains the same level.
-- A clock net left with more than 8 loads (the ``clk_apb`` root drove 16)
-  is split behind buf_16 cells of at most 8 loads each, grouped by location.
+- The register trees are built with buffers 250 um apart, leaf clusters of
+  at most 8 flops within 60 um driven by sg13g2_buf_4, and no dummy loads.
+  Clock nets are routed on Metal4 to TopMetal1 and estimated with the fitted
+  clock-wire values (see "Wire estimates"). Buffers 600 um apart saved
+  0.07 ns of insertion but left 0.4 ns of slew on the upper nets.
+- The builder's leaves drive the free flops, one level of buffers for every
+  flop. Three kinds of flops are grouped again by location, at most 8 within
+  80 um: the flops behind a gate, because the builder clusters sinks only on
+  nets of more than 200 and left gated leaves up to 500 um across; the port
+  registers of the free domains, so that their leaves can be trimmed alone;
+  and free flops more than 80 um from their driver. The builder's leaves that
+  these groups empty are removed, and each group gets a buffer on the level
+  above them, the nearest net with room for another load, so every flop
+  keeps the depth that the builder balanced.
+- A clock net left with more than 8 loads is split behind buffers of at
+  most 8 loads each, grouped by location.
+- Every buffer of the register trees is sized to its load and wire
+  (``flow/clock_sizing.tcl``): the smallest size whose loads see a
+  transition within the target at the slow corner. Leaves may reach 150 ps,
+  about 100 ps at typical, a third under the 150 ps limit on clock pins
+  there, and are offered buf_4, buf_8 and buf_16. Buffers that drive buffers
+  or gates keep 80 ps and are offered buf_8 and buf_16, because about twelve
+  such levels must stay within the 2.7 ns insertion limit. Leaves of buf_2
+  were tried and put the ``clk_core`` mean 0.3 ns later with 1.4 ns of
+  spread.
 - The SRAM clock pins are kept off the register trees. They get a tree of
   their own from the port, with one buf_16 at the port, one for each macro
-  row and a buf_8 at each pin.
+  row and a buf_8 at each pin. A run of more than 900 um gets a buf_16 at its
+  middle (down the spine to the south row, and along the rows to the
+  farthest pins west of the spine), which unloads the root and row nets.
 - Delay cells between each port and its register tree's root raise the
-  register mean until the latest SRAM pin is 1.1 ns early. Delay cells then
-  trim every SRAM pin to within about 70 ps of its target.
+  register mean until the latest SRAM pin is 1.1 ns early, when it is not
+  already. Delay cells then trim every SRAM pin to within about 70 ps of its
+  target.
 - In ``scan_shift`` one clock reaches all three trees, so the ``clk_ro`` and
   ``clk_apb`` roots are padded until their register means match
   ``clk_core``'s. Skew and offsets then hold in both modes.
@@ -462,21 +501,18 @@ The trees are built in this order:
   and the detailed route then see the trimmed clocks.
 
 With the fitted wire values the SRAM tree reaches its latest pin (the south
-row) in about 1.46 ns before the root pads. The first pad takes the register
-tree off the port net, which then switches faster and brings the SRAM pins
-earlier, so the padding reads the latest SRAM pin again after every pad.
-The ``clk_core`` register mean then lands at 2.41 ns on the estimate and the
-latest register at 2.69 ns. Repeaters every 400 um on the SRAM tree's runs
-did not help, because each stage adds more than the wire it saves
-(``runs/cts/cts3.rst``). On the extraction of the second layout the register
-tree came out about 0.2 ns faster than estimated and the SRAM tree less so,
-which left SRAM pins up to 0.225 ns early. The global-route estimate follows
-the extraction much more closely for offsets against the register mean: it
-puts the SRAM pins 0.008 to 0.095 ns early, 0.038 ns on average. The trim
-therefore aims 0.04 ns before the written offset, at -1.14 ns on the
-estimate. On the third layout it left every SRAM pin within 0.125 ns of its
-written offset and the unscheduled ``clk_core`` registers within 0.506 ns
-(``runs/route3``).
+row, ``u_rec0``) in about 1.47 ns on the tree-stage estimate. At the slow
+corner a buf_16 with these loads takes about 0.2 ns, which is more than the
+wire delay that a repeater saves on a run of less than about 2 mm, so
+repeaters bring the nearer pins 0.05 to 0.15 ns earlier by unloading the
+shared nets but leave the farthest pin where it was. The 1.1 ns offset then
+sets the ``clk_core`` register mean at about 2.55 ns on the tree-stage
+estimate, which the builder's own delay buffers at the register root already
+reach, so the root needs no pad. On the extraction of the earlier layouts
+the register tree came out about 0.2 ns faster than estimated and the SRAM
+tree less so. The global-route estimate follows the extraction much more
+closely for offsets against the register mean, so the trim on the global
+routes aims 0.04 ns before the written offset, at -1.14 ns.
 
 ``scripts/check_clocks.tcl`` measures insertion, the spread of the
 registers outside the schedule and every offset in both modes, and writes the
