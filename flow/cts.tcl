@@ -83,18 +83,18 @@ detailed_placement
 
 # CLOCK TREES
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most.
-# Buffers stand 250 um apart on the long branches. At 600 um the upper nets reached 0.4 ns of slew
-# at the slow corner and clock gates 0.39 ns at typical, for 0.07 ns less insertion. Leaves start as buf_4 and every buffer is
-# sized to its load afterwards (clock_sizing.tcl). Dummy loads are left out, because they only
-# add capacitance to the branches that the sizing then has to drive.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# Buffers stand 250 um apart on the long branches. The builder is offered buf_8 and buf_16, and
+# every buffer is sized to its load afterwards (clock_sizing.tcl). Offering buf_4 as well
+# unbalanced the tree that feeds the clock gates, whose clock pins spread over 1.0 ns against
+# 0.6 ns. Dummy loads are left out: they drew about 3 mW on the estimate and did not improve
+# the balance.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
-    -distance_between_buffers 250 -repair_clock_nets -apply_ndr none
+    -dont_use_dummy_load -distance_between_buffers 250 -repair_clock_nets -apply_ndr none
 
 # LEAF GROUPS
 # The free registers of each clock keep the tree builder's leaves, one level of buffers that
-# drive flops. Two kinds of flops are grouped again by location, at most 8 within 80 um (width
+# drive flops. Three kinds of flops are grouped again by location, at most 8 within 80 um (width
 # plus height):
 # - the flops behind a clock gate, because the builder clusters sinks only on nets of more than
 #   200, so the gated nets got leaf nets up to 500 um across;
@@ -201,7 +201,6 @@ while {[llength $queue]} {
 }
 
 set leaves 0
-set removed_gated 0
 set leaf_groups {}
 dict for {key members} $flops {
     lassign $key domain kind
@@ -227,37 +226,24 @@ proc new_leaf {name x y input group} {
 }
 
 # GATED DOMAINS
-# The tree's own leaf buffers below a gate are removed, and the groups hang on the nets that drove
-# them, so that the gated flops keep the depth that the builder balanced against the free
-# registers; hanging them below the old leaves had put the gated domains a level late. Each such
-# net first takes its nearest group, so that no buffer is left without loads, and the other
-# groups go to the nearest net with room for another load, else to the nearest of all.
+# Every group gets a new buffer below the builder's leaves of its gate. Each former leaf net of the
+# domain first takes its nearest group, so that no tree buffer is left without loads, and the
+# other groups go to the nearest such net with room for another load, else to the nearest of all.
+# The gated flops thus sit one level deeper than the free ones, which the builder's balance of
+# the gates' own tree absorbs; hanging them at the free flops' depth, on the nets above the
+# removed leaves, spread the gated flops over 0.9 ns. The gated flops toggle rarely, so the
+# extra level costs little power.
 set gated_domains [lsort -unique [lmap key [dict keys $leaf_groups] {expr {[lindex $key 0] in {clk_core clk_ro clk_apb} ? [continue] : [lindex $key 0]}}]]
 foreach domain $gated_domains {
-    set feeds {}
-    foreach parent [dict values [dict get $parents $domain]] {
-        lassign $parent x y net
-        set driver [driver_of $net]
-        if {[load_count $net] == 0 && $driver ne "" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
-            set feed [[$driver findITerm A] getNet]
-            odb::dbInst_destroy $driver
-            odb::dbNet_destroy $net
-            incr removed_gated
-            set net $feed
-            set driver [driver_of $net]
-        }
-        if {$driver eq "" || [dict exists $feeds [$net getName]]} continue
-        dict set feeds [$net getName] [list {*}[$driver getLocation] $net]
-    }
-    set feeds [dict values $feeds]
+    set nets [dict values [dict get $parents $domain]]
     set open {}
     foreach kind {port other} {
         if {[dict exists $leaf_groups [list $domain $kind]]} {
             foreach entry [dict get $leaf_groups [list $domain $kind]] { lappend open [list {*}$entry $kind] }
         }
     }
-    foreach feed $feeds {
-        lassign $feed x y net
+    foreach parent $nets {
+        lassign $parent x y net
         if {[load_count $net] || ![llength $open]} continue
         set index [nearest $open $x $y]
         lassign [lindex $open $index] group_x group_y group kind
@@ -267,27 +253,27 @@ foreach domain $gated_domains {
     }
     foreach entry $open {
         lassign $entry group_x group_y group kind
-        set roomy [lmap feed $feeds {expr {[load_count [lindex $feed 2]] < 8 ? $feed : [continue]}}]
-        set choice [expr {[llength $roomy] ? $roomy : $feeds}]
+        set roomy [lmap parent $nets {expr {[load_count [lindex $parent 2]] < 8 ? $parent : [continue]}}]
+        set choice [expr {[llength $roomy] ? $roomy : $nets}]
         set net [lindex $choice [nearest $choice $group_x $group_y] 2]
         new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
         incr leaves
     }
-    foreach feed $feeds {
-        if {[load_count [lindex $feed 2]] == 0} { error "clock net [[lindex $feed 2] getName] lost all its loads" }
-    }
 }
 
 # PORT REGISTERS AND FAR FLOPS OF THE FREE DOMAINS
-# Each group gets a new buffer on a net that drives tree leaves, the level above them, so the
-# group keeps the depth of the other leaves: the nearest such net with room for another load
-# within 150 um, else the nearest one with room at all, so that no net has to be split for fanout
-# and put its whole subtree a level deeper. Distances are taken from the driver of each net,
-# because the builder legalized some leaves far from their flops. Tree leaves left without loads
-# are removed first, which makes room on the nets near the groups; reusing them at the group's
-# centre had put their groups 0.2 ns late, and nets with room further away up to 0.26 ns late.
+# Port groups hang on feeds of their own: the driver of the nearest net that drives tree leaves
+# gets a twin beside it, on the same input net, which drives port leaves only, up to 8. The port
+# leaves thus keep the depth of the other leaves on a lighter net and come out early rather than
+# late, and the port trim brings them to the mean with delay cells. Hung on shared nets, the
+# input-stage and trigger leaves had come out up to 0.37 ns late, which the trim cannot undo.
+# Each far-flop group gets a new buffer on the nearest net that drives tree leaves with room for
+# another load within 150 um, else the nearest with room at all. Distances are taken from the
+# driver of each net, because the builder legalized some leaves far from their flops. Tree leaves
+# left without loads are removed first, so that the nets near the groups have room.
 set reach [expr {150 * [$block getDbUnitsPerMicron]}]
 set removed 0
+set twins 0
 foreach domain {clk_core clk_ro clk_apb} {
     set groups {}
     foreach kind {port other} {
@@ -314,8 +300,33 @@ foreach domain {clk_core clk_ro clk_apb} {
         odb::dbNet_destroy $net
         incr removed
     }
+    set port_feeds {}
     foreach entry $groups {
         lassign $entry group_x group_y group kind
+        if {$kind eq "port"} {
+            set index [nearest $feeds $group_x $group_y]
+            lassign [lindex $feeds $index] feeder_x feeder_y full
+            set feeder [driver_of $full]
+            set net ""
+            if {[dict exists $port_feeds [$feeder getName]]} {
+                set net [dict get $port_feeds [$feeder getName]]
+                if {[load_count $net] >= 8} { set net "" }
+            }
+            if {$net eq ""} {
+                set twin [odb::dbInst_create $block [$feeder getMaster] clkport_feed_$twins]
+                set net [odb::dbNet_create $block clkport_feed_${twins}_net]
+                $net setSigType CLOCK
+                [$twin findITerm A] connect [[$feeder findITerm A] getNet]
+                [$twin findITerm X] connect $net
+                $twin setLocation $feeder_x $feeder_y
+                $twin setPlacementStatus PLACED
+                dict set port_feeds [$feeder getName] $net
+                incr twins
+            }
+            new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
+            incr leaves
+            continue
+        }
         set roomy [lmap feed $feeds {expr {[load_count [lindex $feed 2]] < 8 ? $feed : [continue]}}]
         set close [lmap feed $roomy {expr {abs([lindex $feed 0] - $group_x) + abs([lindex $feed 1] - $group_y) <= $reach ? $feed : [continue]}}]
         set choice [expr {[llength $close] ? $close : ([llength $roomy] ? $roomy : $feeds)}]
@@ -323,11 +334,19 @@ foreach domain {clk_core clk_ro clk_apb} {
         new_leaf clkleaf_${kind}_$leaves $group_x $group_y $net $group
         incr leaves
     }
+    # A net whose leaves were all removed and that no group took is removed with its driver.
     foreach feed $feeds {
-        if {[load_count [lindex $feed 2]] == 0} { error "clock net [[lindex $feed 2] getName] lost all its loads" }
+        set net [lindex $feed 2]
+        if {[load_count $net]} continue
+        set feeder [driver_of $net]
+        set parent [[$feeder findITerm A] getNet]
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $net
+        incr removed
+        if {[load_count $parent] == 0} { error "clock net [$parent getName] lost all its loads" }
     }
 }
-puts "leaf buffers: $leaves new, $removed free and $removed_gated gated tree leaves removed"
+puts "leaf buffers: $leaves new, $removed tree leaves removed, $twins port feeds"
 
 # FANOUT
 source flow/clock_fanout.tcl
