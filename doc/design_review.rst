@@ -168,6 +168,63 @@ Second review
        sector as the slot number and the 16 sectors as a ring.
      - ``test=overlap`` (sector 15 and 0 repeats)
 
+Review of the clock changes
+---------------------------
+
+The rebuilt clock tree of release 1.1 and the clock gating proposed after
+RTL freeze (``runs/power1/gating.rst``) were reviewed the same way, on the
+tree-stage database of each and the gated RTL. Tree figures are placement
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1
+     - The gated netlist on the release 1.1 tree flow: 5,546 of the 7,885
+       ``clk_core`` flops are gated and sit one level deeper than the free
+       ones, and the builder adds 66 balancing delay buffers against 18.
+       The flops span 2.429 to 2.949 ns (mean 2.690 ns). With the extraction
+       about 0.19 ns faster than the estimate, as on release 1.0, the latest
+       flop lands near 2.76 ns against the 2.7 ns insertion limit; release
+       1.1 on the same basis lands near 2.64 ns.
+     - high
+     - The gated RTL is not in release 1.1. Before it is taken, the new
+       gates are to hang on the nets that feed the builder's leaves, so
+       that a gate and its group leaf replace a leaf level.
+     - tree stage of the gated netlist (``runs/power1/gating.rst``); the
+       insertion check on its extraction once it is built
+   * - CR2
+     - The gating record gave tree figures (means 2.71 to 2.79 ns, port
+       trim stalled at 0.137 ns) from the first tree version, not from the
+       release 1.1 flow, and so gave the wrong reason for deferring.
+     - low
+     - Corrected to the figures of the release 1.1 flow (port trim
+       0.086 ns, insertion as in CR1).
+     - ``runs/power1/gating.rst``
+   * - CR3
+     - The gating saving of about 8.6 mW is release 1.0's flop power times
+       each gate's shut share. It leaves out the extra balancing and hold
+       buffers and the later SRAM pads, and the leaves taken off the free
+       tree. The packer's item-queue slots are open about one cycle in
+       eight when busy, not idle.
+     - low
+     - The figure is marked as an estimate; the power breakdown of the
+       gated layout's sign-off run replaces it.
+     - not run
+   * - CR4
+     - The floorplan check of the gated change accepts any utilization up
+       to 0.53 at the frozen outline, so a netlist that lost a unit in
+       synthesis and placed at 45% would pass.
+     - low
+     - Bound it to 0.515 to 0.53 when the frozen-outline change is taken.
+     - not run; the change is not in release 1.1
+
 Open findings
 -------------
 

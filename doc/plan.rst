@@ -293,10 +293,12 @@ that change about once in 800 cycles. Its tags and item counts load only on
 an allocation or a completion of their own entry. Gating them, with the
 register counters, the packer's item queue and the reader's event fields,
 was built and verified as a change after RTL freeze (151 gates over 1,842
-flops, about 8.6 mW by estimate), but it is not in release 1.1: the smaller
-synthesized area no longer fits the frozen outline at the floorplan's 53%
-starting utilization (``runs/power1/gating.rst``). The RTL of release 1.1 is
-that of release 1.0.
+flops, about 8.6 mW by estimate), but it is not in release 1.1. On the frozen
+outline it places at 52.2% utilization, and on the release 1.1 tree its
+latest flop is projected near 2.76 ns against the 2.7 ns insertion limit,
+because most flops are then gated and sit a level deeper
+(``runs/power1/gating.rst``, finding CR1 of the design review). The RTL of
+release 1.1 is that of release 1.0.
 
 Resets
 ------
@@ -453,22 +455,27 @@ register tree and buf_16 cells wherever the builder put them, which took
   drives at most 48 flops that lie together. Several gates would otherwise
   clock a few hundred flops along a whole band, such as the latency buffer's
   input and capture flops under six macros.
-- The register trees are built with buffers 250 um apart, leaf clusters of
-  at most 8 flops within 60 um driven by sg13g2_buf_4, and no dummy loads.
-  Clock nets are routed on Metal4 to TopMetal1 and estimated with the fitted
-  clock-wire values (see "Wire estimates"). Buffers 600 um apart saved
-  0.07 ns of insertion but left 0.4 ns of slew on the upper nets.
+- The register trees are built with buf_8 and buf_16, buffers 250 um apart,
+  leaf clusters of at most 8 flops within 60 um, and no dummy loads. Clock
+  nets are routed on Metal4 to TopMetal1 and estimated with the fitted
+  clock-wire values (see "Wire estimates"). With buf_4 offered as well, the
+  tree that feeds the clock gates spread their clock pins over 1.0 ns
+  instead of 0.6 ns.
 - The builder's leaves drive the free flops, one level of buffers for every
-  flop. Three kinds of flops are grouped again by location, at most 8 within
-  80 um: the flops behind a gate, because the builder clusters sinks only on
-  nets of more than 200 and left gated leaves up to 500 um across; the port
-  registers of the free domains, so that their leaves can be trimmed alone;
-  and free flops more than 80 um from their driver. The builder's leaves that
-  these groups empty are removed, and each group gets a buffer on the level
-  above them, the nearest net with room for another load, so every flop
-  keeps the depth that the builder balanced.
-- A clock net left with more than 8 loads is split behind buffers of at
-  most 8 loads each, grouped by location.
+  free flop. Three kinds of flops are grouped again by location, at most 8
+  within 80 um. The flops behind a gate are, because the builder clusters
+  sinks only on nets of more than 200 and left gated leaves up to 500 um
+  across; their groups hang below the builder's leaves of their gate, one
+  level deeper than the free flops, which costs little because they toggle
+  rarely. The port registers of the free domains are, so that their leaves
+  can be trimmed alone; their groups hang on feeds of their own, a twin of
+  the nearest leaf driver beside it on the same net, so they keep the free
+  flops' depth on a lighter net and come out early rather than late. Free
+  flops more than 80 um from their driver are grouped too. Builder leaves
+  that these groups empty are removed.
+- A buffer that drives more than 8 clock loads is cloned on its own input
+  net and the loads are shared out, so no branch gains a level; a net
+  driven by a port or a gate gets buffers of at most 8 loads each.
 - Every buffer of the register trees is sized to its load and wire
   (``flow/clock_sizing.tcl``): the smallest size whose loads see a
   transition within the target at the slow corner. Leaves may reach 150 ps,

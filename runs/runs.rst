@@ -225,6 +225,33 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 markers (main rules)
      - 1,020,146
+   * - ``cts4`` tree for power, first version (one leaf level, buf_4 offered)
+     - a745000
+     - clock tree
+     - +0.558
+     - 0
+     - +0.094 (fast)
+     - not run
+     - not run
+     - not read
+   * - full run of the first version, stopped: ``clk_core`` spread 0.932 ns after the global-route trim
+     - a745000
+     - detailed route, stopped
+     - -1.126 at global route, before repair
+     - not read
+     - -0.005 at global route, before repair
+     - not read
+     - not run
+     - not read
+   * - ``cts4`` tree for power, second version (buf_8 and buf_16 offered, port feeds)
+     - 605fa14
+     - clock tree
+     - +0.570
+     - 0
+     - +0.094 (fast)
+     - not run
+     - not run
+     - not read
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

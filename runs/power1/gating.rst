@@ -71,9 +71,38 @@ Why it is not in release 1.1
 Removing the hold multiplexers shrank the synthesized area, and the
 floorplan script derives the die from that area at 53% utilization, so it
 drew a die of 2716.32 x 1360.80 um against the frozen 2738.88 x 1372.14 um.
-A block outline must not change after the chip floorplan freeze. With the
-frozen outline the placement is at 52.2%, under the floorplan check's 53%
-start, and two placements on it stopped in ``repair_design`` (signal 11)
-before its first iteration. Pinning the frozen outline in the floorplan
-script and stating the utilization as a result, not a start, is the next
-step for this change, with the crash found first.
+A block outline must not change after the chip floorplan freeze.
+
+A second pass put the die and core at the frozen outline in the floorplan
+script, with the utilization as a result (52.20% for the gated netlist,
+52.99% for release 1.0's), and changed the floorplan check to require the
+frozen outline and at most 53%; the check was seen to fail on the smaller
+die. Placement on the frozen outline had stopped twice in ``repair_design``
+(``ORD-2018 Pin is not ITerm or BTerm or modITerm``, once signal 11). The
+cause is in the place stage, not in the netlist: timing-driven global
+placement fills the resizer's list of drivers, and the chain stitching and
+tie sharing then edit the database directly (5,790 tie cells removed, about
+1,240 scan-enable buffers added) without telling the resizer, which then
+walks removed pins. The same database written before the repair and read in
+a fresh process repaired cleanly, and the release netlist on the frozen
+outline placed at +0.714 ns as before. Splitting the stage in two, global
+placement with the stitching in one run and the repairs in a fresh one,
+placed the gated netlist at +0.829 ns with 0.522 utilization, and the bench
+passed again (17 of 17, interval 15.631).
+
+On the release 1.1 tree flow (commit 605fa14, ``runs/cts/cts4.rst``) the
+gated netlist's tree came out with a ``clk_core`` register mean of
+2.690 ns and flops from 2.429 to 2.949 ns on the estimate, against 2.487
+and 2.826 ns without the new gates. Most ``clk_core`` flops are gated now
+(5,546 of 7,885), the gated ones sit one level below their gate's leaves,
+and the builder balanced the new gates with 66 delay buffers against 18.
+The port trim reached 0.086 ns, setup +0.755 ns and hold at fast
++0.097 ns. With the extraction about 0.19 ns faster than the estimate, as
+on release 1.0, the latest flop would land near 2.76 ns against the 2.7 ns
+insertion limit (finding CR1 of the design review). A full run of the gated
+netlist was started and stopped after the tree stage, to leave the machine
+to the release run. The change is therefore left for the next release,
+with the gates hung on the nets that feed the builder's leaves, so that a
+gate and its group leaf replace a leaf level. Mutants, coverage,
+equivalence, routing and power were not run on the second pass, and the
+saving above stays an estimate (finding CR3).
