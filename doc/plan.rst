@@ -513,13 +513,13 @@ corner a buf_16 with these loads takes about 0.2 ns, which is more than the
 wire delay that a repeater saves on a run of less than about 2 mm, so
 repeaters bring the nearer pins 0.05 to 0.15 ns earlier by unloading the
 shared nets but leave the farthest pin where it was. The 1.1 ns offset then
-sets the ``clk_core`` register mean at about 2.55 ns on the tree-stage
-estimate, which the builder's own delay buffers at the register root already
-reach, so the root needs no pad. On the extraction of the earlier layouts
-the register tree came out about 0.2 ns faster than estimated and the SRAM
-tree less so. The global-route estimate follows the extraction much more
-closely for offsets against the register mean, so the trim on the global
-routes aims 0.04 ns before the written offset, at -1.14 ns.
+sets the ``clk_core`` register mean, which three pad cells at the register
+root raise to about 2.49 ns on the tree-stage estimate. On the extraction
+of the earlier layouts the register tree came out about 0.2 ns faster than
+estimated and the SRAM tree less so. The global-route estimate follows the
+extraction much more closely for offsets against the register mean, so the
+trim on the global routes aims 0.04 ns before the written offset, at
+-1.14 ns.
 
 ``scripts/check_clocks.tcl`` measures insertion, the spread of the
 registers outside the schedule and every offset in both modes, and writes the
