@@ -446,10 +446,12 @@ zero offset, because the port budgets count from the mean. The written
 schedule, with each reason, is ``flow/skew_schedule.tsv``. Further entries
 come only from timing reports.
 
-The trees are built in this order. Release 1.1 rebuilt them for power
-(``runs/cts/cts4.rst``); release 1.0 had a second leaf level over the whole
+The trees are built in this order. The flow rebuilt them for power after
+release 1.0 (``runs/cts/cts4.rst``), and this tree has not yet been carried
+through a sign-off run. Release 1.0 had a second leaf level over the whole
 register tree and buf_16 cells wherever the builder put them, which took
-37.05 of the block's 85.0 mW (``runs/power1/baseline.rst``).
+37.05 of the block's 85.0 mW (``runs/power1/baseline.rst``); its tree is
+described in ``runs/cts/cts3.rst`` and is rebuilt by its own commit.
 
 - Clock gates that drive more than 64 flops are cloned, so that every copy
   drives at most 48 flops that lie together. Several gates would otherwise

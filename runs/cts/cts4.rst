@@ -9,7 +9,7 @@ and buf_16 only and left 406 dummy load cells. We rebuilt the tree at those
 causes in two versions, each run with ``make cts`` on the placement of
 release 1.0 (the placement scripts did not change) and judged on the tree
 stage's placement estimate with the fitted wire values. Nothing here is
-extracted; the extraction of the second version is ``runs/signoff4``.
+extracted; the full run of the second version is described at the end.
 
 What changed
 ------------

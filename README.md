@@ -17,15 +17,31 @@ design review (`doc/design_review.rst`).
 ## Status
 
 The RTL is frozen at commit 18db89e, and the outline with it (die 2738.88 x
-1372.14 um, 3,758,127 um2; core 2729.28 x 1364.58 um). The third layout is
-signed off: `make signoff` in a clean checkout of commit e08e578 gave
-SIGNOFF PASS from the sign-off command (29 checks passed) and every own
-check passed on the same layout (run record `runs/signoff3`).
-`signoff/pending` is empty.
+1372.14 um, 3,758,127 um2; core 2729.28 x 1364.58 um).
 
-Release 1.0 is commit 9f236bb: `signoff run signoff/logrunner_rwc.toml
---release` on that commit and the same layout gave SIGNOFF PASS with nothing
-open (run record `runs/release1`).
+Release 1.0 is the signed-off layout. `make signoff` in a clean checkout of
+commit e08e578 gave SIGNOFF PASS from the sign-off command (29 checks
+passed) and every own check passed on the same layout (run record
+`runs/signoff3`), and `signoff run signoff/logrunner_rwc.toml --release` on
+commit 9f236bb and the same layout gave SIGNOFF PASS with nothing open
+(`runs/release1`). To rebuild it, check out commit 9f236bb and run `make
+signoff`; the flow of that commit builds the release 1.0 clock tree.
+
+The flow at this revision is the candidate for release 1.1, which cuts the
+clock network's power: the release 1.0 power check put 37.05 of 85.0 mW in
+the clock network (`runs/power1/baseline.rst`), and the project's own
+configuration now sets goals of 72 mW in all and 24 mW in the clock
+network. The rebuilt tree (one leaf level, buffers sized from written slew
+targets, no dummy loads, `runs/cts/cts4.rst`) reads 19.5 mW of clock power
+and 72.4 mW in all on the tree stage's estimate, against 38.1 and 91.2 mW
+for release 1.0 on the same estimate. It has not been through a sign-off
+run: its full run had not finished detailed routing when this revision was
+written (`runs/runs.rst`), so nothing below is measured on it. Clock gating
+of the record table and other idle registers was built and verified on the
+RTL but is not in this flow (`runs/power1/gating.rst`, design review CR1).
+`signoff/pending` is empty, because no sign-off run of this flow exists yet.
+
+The table gives release 1.0.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -108,6 +124,7 @@ placed database.
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make views` | hand-off views under `build/handoff/`, built ahead of the sign-off run, which compares them with `views/` |
 | `make compare-views` | the views against each other and against timing on the final layout at each corner |
+| `make power-breakdown` | power of a sign-off run by group, clock domain, unit and clock-tree structure (`runs/power1`); part of `make signoff` |
 | `make congestion` | routing usage maps per layer on the route stage's global routes (`runs/route3`) |
 | `make layer-rc`, `make layer-rc-check` | fit the flow's wire values to a sign-off extraction (writes `flow/layer_rc.tcl`) and compare estimate with extraction |
 
