@@ -252,6 +252,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - not run
      - not run
      - not read
+   * - full run of the second version, global routes (``runs/cts/cts4.rst``)
+     - 605fa14
+     - global route and repairs
+     - +0.515 (flow constraints)
+     - 0
+     - +0.081
+     - none
+     - not run
+     - not read
+   * - full run of the second version, detailed route not converging: 364 router markers after 12 iterations, 25 minutes each
+     - 605fa14
+     - detailed route, unfinished
+     - not read
+     - not read
+     - not read
+     - none
+     - 364 router markers (Metal4 to TopMetal1)
+     - not read
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -96,6 +96,43 @@ trim on the global routes read a ``clk_core`` flop spread of 1.039 ns and
 left 0.932 ns after padding 406 leaves, against 0.639 and 0.513 ns on
 release 1.0, so the run was stopped in the detailed route.
 
+On the global routes
+--------------------
+
+The route stage of the second version's full run (clean checkout of
+605fa14) saved its database after the global route, the clock trim and
+the repairs. Read with the global-route parasitics and the fitted wire
+values, against the same database of release 1.0:
+
+.. list-table:: Global routes, slow corner; power typical, workload (estimate)
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - second version
+   * - ``clk_core`` register mean
+     - 2.406 ns
+     - 2.495 ns
+   * - unscheduled ``clk_core`` flops, earliest to latest
+     - 2.219 to 2.732 ns (0.513)
+     - 2.322 to 2.886 ns (0.563)
+   * - port registers against the mean
+     - -0.112 to +0.114 ns
+     - -0.114 to +0.097 ns
+   * - setup WNS / hold WNS, flow constraints
+     - +0.086 / +0.079 ns
+     - +0.515 / +0.081 ns
+   * - clock power / block power
+     - 37.6 / 89.8 mW
+     - 19.1 / 71.0 mW
+
+On release 1.0 the extraction then read the latest ``clk_core`` flop
+0.207 ns earlier than the global routes (2.525 against 2.732 ns), and the
+power check 85.0 mW against this estimate's 89.8 mW. The same shifts would
+put the second version's insertion near 2.68 ns, inside the 2.7 ns limit
+by little, and its power near 67 mW with about 19 mW in the clock network,
+under both goals.
+
 What the tries showed
 ---------------------
 
