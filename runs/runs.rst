@@ -261,14 +261,14 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - not run
      - not read
-   * - full run of the second version, detailed route not converging: 364 router markers after 12 iterations, 25 minutes each
+   * - full run of the second version, detailed route not converging and stopped: 350 router markers after 13 iterations, 25 minutes each, 337 of them over ``u_lb4``
      - 605fa14
-     - detailed route, unfinished
+     - detailed route, stopped
      - not read
      - not read
      - not read
-     - none
-     - 364 router markers (Metal4 to TopMetal1)
+     - none at global route
+     - 350 router markers (Metal4 to TopMetal1)
      - not read
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold

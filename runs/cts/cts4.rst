@@ -167,6 +167,27 @@ What the tries showed
 - Dummy loads cost about 3 mW on the estimate and made no difference to the
   spread.
 
+The detailed route
+------------------
+
+The same run's detailed route did not converge: 373 router markers after
+11 iterations and 350 after 13, each iteration taking about 25 minutes
+with one worker left, where release 1.0 reached none in 42 minutes in all.
+The run was stopped there. A separate router run on the saved global
+routes, to read the markers, put 337 of 346 on the middle-row macro
+``u_lb4`` (x 1,095 to 1,320 um), on Metal4 (278), Metal5 (57) and TopMetal1
+(11): signal nets shorted to the macro's Metal4 supply, and one clock net
+to the macro itself. The nets there join cells in band A (y 840 to 900 um)
+to cells in band B (y 430 to 620 um) straight across the macro, away from
+the spine: repair buffers of the route stage (``net18878`` from a buf_4 at
+1184, 616 to a buf_1 at 1181, 854) and the tree's own branches
+(``clknet_5_7_0_clk_core_regs`` from 1179, 990 to four buffers at y 540 to
+612). More nets cross the row there than Metal5 and TopMetal1 carry, so
+the router falls back to Metal4, which the macro blocks. The global route
+reported no overflow. The next attempt keeps branches of the tree and the
+route stage's repair buffers from straddling a macro row outside the
+spine, and is judged on the router's markers over the macros.
+
 Not done
 --------
 
