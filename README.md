@@ -30,19 +30,20 @@ signoff`; the flow of that commit builds the release 1.0 clock tree.
 The flow at this revision is the candidate for release 1.1, which cuts the
 clock network's power: the release 1.0 power check put 37.05 of 85.0 mW in
 the clock network (`runs/power1/baseline.rst`), and the project's own
-configuration now sets goals of 72 mW in all and 24 mW in the clock
-network. The rebuilt tree (one leaf level, buffers sized from written slew
-targets, no dummy loads, `runs/cts/cts4.rst`) reads 19.5 mW of clock power
-and 72.4 mW in all on the tree stage's estimate, against 38.1 and 91.2 mW
-for release 1.0 on the same estimate. On its global routes it reads 19.1 and 71.0 mW, a
+configuration now sets goals of 72 mW in all and 24 mW in the clock network.
+The rebuilt tree (one leaf level, buffers sized from written slew targets,
+no dummy loads, `runs/cts/cts4.rst`) reads 19.5 mW of clock power and 72.4
+mW in all on the tree stage's estimate, against 38.1 and 91.2 mW for release
+1.0 on the same estimate. On its global routes it reads 19.1 and 71.0 mW, a
 0.563 ns spread of the unscheduled `clk_core` flops and port registers
 within 0.114 ns of the mean. It has not been through a sign-off run: its
 detailed route did not converge (350 router markers after 13 iterations,
-nearly all where band A and band B nets cross the middle macro row away
-from the spine), and the run was stopped (`runs/cts/cts4.rst`), so nothing
-in the table below is measured on it. Clock gating
-of the record table and other idle registers was built and verified on the
-RTL but is not in this flow (`runs/power1/gating.rst`, design review CR1).
+nearly all where band A and band B nets cross the middle macro row away from
+the spine), and the run was stopped (`runs/cts/cts4.rst`), so nothing in the
+table below is measured on it. Clock gating of the record table and other
+idle registers was built and verified on the RTL but is not in this flow
+(`runs/power1/gating.rst`, design review CR1).
+
 `signoff/pending` is empty, because no sign-off run of this flow exists yet.
 
 The table gives release 1.0.
