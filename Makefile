@@ -125,6 +125,43 @@ $(RESULTS)/8_final.gds: $(STAMPS)/final.sha1 | $(RESULTS)/7_3_eco.odb
 	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW)/objects/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/gds.log
 
+# RELEASE 1.2 ECO
+# The functional change of release 1.2 is made on release 1.1's final database. The RTL, testbench
+# and model patches in eco/ are applied to copies under build/eco/src, so that the frozen sources
+# and their database stay release 1.1's.
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_FLOW    := $(ECO)/flow
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_STAMPS  := $(ECO_FLOW)/stamps
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+
+.PHONY: eco-sources eco-synth
+
+eco-sources:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+
+$(ECO_STAMPS)/synth.sha1: eco-sources
+	@mkdir -p $(ECO_STAMPS)
+	$(call stamp,$@,$(ECO_RTL) flow/config.mk)
+
+ECO_ORFS_DIRS := RESULTS_DIR=$(CURDIR)/$(ECO_FLOW)/results LOG_DIR=$(CURDIR)/$(ECO_FLOW)/logs \
+                 REPORTS_DIR=$(CURDIR)/$(ECO_FLOW)/reports OBJECTS_DIR=$(CURDIR)/$(ECO_FLOW)/objects
+
+eco-synth: $(ECO_FLOW)/results/1_synth.v
+
+$(ECO_FLOW)/results/1_synth.v: $(ECO_STAMPS)/synth.sha1
+	@mkdir -p $(ECO_FLOW)/results $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	rm -f $(ECO_FLOW)/results/1_*
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 $(ECO_ORFS_DIRS) \
+	    VERILOG_FILES="$(ECO_RTL)" synth 2>&1 | tee $(ECO_FLOW)/logs/synth.log
+	cp $(ECO_FLOW)/results/1_2_yosys.v $@
+
 # WIRE RC FIT
 # The estimates' wire RC is fitted to the sign-off extraction of the routed layout, which the ECO
 # target writes. RC_FIT_SOURCE can name another build folder that holds both. layer-rc-check
