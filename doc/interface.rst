@@ -284,9 +284,35 @@ produces no event and is counted in ``LOST``. Queued events are never
 changed by a discard. The receiver sees the loss as a gap in L1 IDs.
 
 Accepts are expected at most once per crossing, as the TTC decoder gives
-them. With 8 accepts waiting, a stream of accepts in consecutive cycles holds
-the window reader back, because it does not take an accept in a cycle in
-which an arriving one is discarded (open finding OF1 of the design review).
+them, but any pattern is allowed. The two releases differ when accepts come
+in consecutive cycles with 8 accepts waiting:
+
+- Release 1.2 takes the queue's head in every cycle in which the window
+  reader is idle and an accept waits. An accept that arrives while 8 accepts
+  wait enters the queue if the head leaves in that cycle, and is discarded
+  otherwise. At most one accept is therefore discarded in a cycle, and
+  ``LOST`` counts every discard once.
+- Release 1.1 does not take the head in a cycle in which an arriving accept
+  is discarded. A stream of accepts in consecutive cycles then holds the
+  window reader back for as long as it lasts, and the accepts that waited
+  leave truncated once their crossings are overwritten (finding OF1 of the
+  design review).
+
+Read deadline
+-------------
+
+An accept with no accept waiting ahead of it has its window read within 16
+crossings of its sampling, in both releases.
+
+In release 1.2 every accept that is not counted in ``LOST`` has its window
+read within 144 crossings (432 ``clk_core`` cycles) of its sampling. At
+most 8 accepts are ahead of it, and each of them is read within 16
+crossings of reaching the reader. Every crossing of its window is therefore
+held when ``LATENCY`` is at most 366, the crossing was written after the
+last core reset, and a record is free for it.
+
+Release 1.1 gives no such bound to an accept behind others. Its read can come
+as late as its header leaves.
 
 The window reader needs a record for each held crossing. 64 records are
 shared by all queued events, and a crossing already used by a queued event
@@ -440,6 +466,14 @@ Where requests meet
      - the write comes first; the old crossing is no longer held
    * - accept and a full queue
      - the accept is discarded and counted, queued events are unchanged
+   * - accept and a full queue whose head the window reader takes in the
+       same cycle
+     - release 1.2: the accept enters the queue; release 1.1: the accept is
+       discarded and the take waits a cycle
+   * - accept discarded at the queue and a take discarded by a full event
+       queue in the same cycle
+     - release 1.2: cannot happen; release 1.1: cannot happen, because the
+       take waits
    * - accept and the last free record
      - the crossings are taken in window order; later ones are not held
    * - two accepts sharing a crossing

@@ -704,3 +704,59 @@ with ``scan_en`` and ``test_mode`` free (``sdc/flow.sdc``), so the chains get
 their hold buffers beside the functional paths. ``scripts/check_floorplan.tcl``
 follows every chain in the placed database, and ``scripts/scan_shift.sh``
 shifts a pattern through all eight on the final netlist.
+
+Changes after RTL freeze
+------------------------
+
+Release 1.2 carries one change of function, made as an ECO on release 1.1's
+routed database with the placement kept. In release 1.1 the window reader
+does not take the accept queue's head in a cycle in which an arriving accept
+is discarded, so that two discards never fall in one cycle. A stream of
+accepts in consecutive cycles with 8 accepts waiting then discards an accept
+in every cycle and the head is never taken (finding OF1 of the design
+review). A decoder fault or a stuck ``l1a_accept`` would stop all readout for
+as long as it lasts.
+
+The fix is in ``eco/rtl.patch``. The reader takes the head in every cycle in
+which it is idle and the queue is not empty. The accept queue gets the
+parameter ``REFILL``, so that an arrival that finds the queue full enters in
+the cycle the head leaves. A discard at the input then needs a cycle without
+a take, and a discard at the take a full event queue, so at most one accept
+is discarded in a cycle and ``LOST`` still counts by one. The event queue
+keeps ``REFILL`` at 0.
+
+The registers whose next state changes were found by comparing the two
+syntheses endpoint by endpoint (``eco/compare_registers.py``), not by
+reading the patch. There are 78:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers and gates
+     - count
+   * - window reader
+     - ``state`` (two one-hot bits), ``step``, ``event_id``, ``event_bcid``,
+       ``first``, ``last_allowed``, ``trunc``, ``held``
+     - 49
+   * - accept queue
+     - ``read_select``, ``write_pointer``, enables of the eight entry gates
+     - 19
+   * - record table
+     - ``tag_copy``, which holds the crossing looked up in the next cycle
+     - 9
+   * - counters
+     - ``u_lost_counter.pulse_q``
+     - 1
+   * - total
+     -
+     - 78
+
+Each release is built from its own sources. ``make`` builds release 1.1 from
+``rtl/``, ``tb/``, ``model/`` and the flow, unchanged since its sign-off. The
+release 1.2 patches in ``eco/`` are applied to copies in ``build/eco/src``,
+the patched RTL is synthesized on its own, and the ECO stage copies the fan-in
+cones of the changed registers from that netlist into release 1.1's final
+database. ``signoff/logrunner_rwc_eco.toml`` judges the result with the same
+limits, against the new synthesis and with release 1.1's database as its
+frozen start.
