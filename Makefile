@@ -136,7 +136,7 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_STAMPS  := $(ECO_FLOW)/stamps
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-sources eco-synth
+.PHONY: eco-sources eco-synth eco-compare eco-cones
 
 eco-sources:
 	rm -rf $(ECO_SRC).new
@@ -161,6 +161,19 @@ $(ECO_FLOW)/results/1_synth.v: $(ECO_STAMPS)/synth.sha1
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 $(ECO_ORFS_DIRS) \
 	    VERILOG_FILES="$(ECO_RTL)" synth 2>&1 | tee $(ECO_FLOW)/logs/synth.log
 	cp $(ECO_FLOW)/results/1_2_yosys.v $@
+
+# The endpoints whose function the patch changes, from release 1.1's synthesis and the patched
+# one, and their cones from the patched synthesis as commands on release 1.1's routed database.
+# Both stop on a line they cannot read or an endpoint they cannot decide.
+eco-compare: eco-synth
+	python3 -B eco/compare_registers.py --base $(RESULTS)/1_synth.v --new $(ECO_FLOW)/results/1_synth.v \
+	    --report $(ECO_FLOW)/reports/changed_registers.txt 2>&1 | tee $(ECO_FLOW)/logs/compare_registers.log
+
+eco-cones: eco-compare
+	python3 -B eco/cones.py --base $(RESULTS)/1_synth.v --new $(ECO_FLOW)/results/1_synth.v \
+	    --routed $(RESULTS)/8_final.v --changed $(ECO_FLOW)/reports/changed_registers.txt \
+	    --patch $(ECO_FLOW)/results/function_patch.tcl --report $(ECO_FLOW)/reports/function_patch.txt 2>&1 \
+	    | tee $(ECO_FLOW)/logs/cones.log
 
 # WIRE RC FIT
 # The estimates' wire RC is fitted to the sign-off extraction of the routed layout, which the ECO
