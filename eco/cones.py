@@ -73,7 +73,7 @@ def read_changed(path):
                 if int(match.group(2)):
                     raise cut_model.ModelError(f"{path} lists undecided endpoints")
                 continue
-            match = re.fullmatch(r"(\S+ \S+ \S+)  differs \(\w+\)", line.strip())
+            match = re.fullmatch(r"(\S+ \S+(?: \S+)?)  differs \(\w+\)", line.strip())
             if not match or count is not None:
                 raise cut_model.ModelError(f"{path}:{number}: unexpected line: {line.strip()}")
             changed.append(match.group(1))
@@ -169,7 +169,7 @@ try:
     # functional input on D. A clock gate may have clones, and each clone's enable moves too.
     moves = []
     for name in changed:
-        kind, item, pin = name.split()
+        kind, item, pin = (name.split() + [""])[:3]
         if kind == "register":
             if pin not in ("D", "RESET_B"):
                 raise cut_model.ModelError(f"{name}: only data and reset pins can move")
@@ -181,7 +181,7 @@ try:
         elif kind == "macro":
             instances = [item]
         else:
-            moves.append((name, pin, "", endpoint_nets[name]))
+            moves.append((name, item, "", endpoint_nets[name]))
             continue
         for instance in instances:
             cell = routed.cells.get(instance)
