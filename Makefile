@@ -136,7 +136,7 @@ ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_STAMPS  := $(ECO_FLOW)/stamps
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco-sources eco-synth eco-compare eco-cones
+.PHONY: eco-sources eco-synth eco-compare eco-cones eco-bench eco-coverage eco-mutants
 
 eco-sources:
 	rm -rf $(ECO_SRC).new
@@ -174,6 +174,18 @@ eco-cones: eco-compare
 	    --routed $(RESULTS)/8_final.v --changed $(ECO_FLOW)/reports/changed_registers.txt \
 	    --patch $(ECO_FLOW)/results/function_patch.tcl --report $(ECO_FLOW)/reports/function_patch.txt 2>&1 \
 	    | tee $(ECO_FLOW)/logs/cones.log
+
+# Bench, coverage and mutants of the patched RTL, testbench and model
+ECO_CONFIG := signoff/logrunner_rwc_eco.toml
+
+eco-bench: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-coverage: eco-sources
+	signoff run $(ECO_CONFIG) --only coverage --out build/signoff/eco_coverage
+
+eco-mutants: eco-sources
+	signoff run $(ECO_CONFIG) --only mutants -j 12 --out build/signoff/eco_mutants
 
 # WIRE RC FIT
 # The estimates' wire RC is fitted to the sign-off extraction of the routed layout, which the ECO
@@ -311,10 +323,11 @@ scan-shift:
 	bash scripts/scan_shift.sh $(NETLIST)
 
 # CONTINUOUS INTEGRATION
-# Bench, mutants and coverage, the four-state reset run, the flow through placement with its
-# floorplan and scan-chain check, and the early constraint check on the placed database. Every check runs even after
-# one has failed, and the last line counts them.
-CI_CHECKS := bench mutants coverage fourstate check-floorplan early
+# Bench, mutants and coverage of release 1.1 and of the release 1.2 patches, the four-state reset
+# run, the flow through placement with its floorplan and scan-chain check, and the early constraint
+# check on the placed database. Every check runs even after one has failed, and the last line
+# counts them.
+CI_CHECKS := bench mutants coverage eco-bench eco-mutants eco-coverage fourstate check-floorplan early
 
 ci:
 	@passed=0; failed=0; \
