@@ -301,15 +301,17 @@ in consecutive cycles with 8 accepts waiting:
 Read deadline
 -------------
 
-An accept with no accept waiting ahead of it has its window read within 16
-crossings of its sampling, in both releases.
+An accept with no accept waiting ahead of it has its window read before more
+than 16 crossings newer than its newest crossing N are written, in both
+releases.
 
 In release 1.2 every accept that is not counted in ``LOST`` has its window
-read within 144 crossings (432 ``clk_core`` cycles) of its sampling. At
-most 8 accepts are ahead of it, and each of them is read within 16
-crossings of reaching the reader. Every crossing of its window is therefore
-held when ``LATENCY`` is at most 366, the crossing was written after the
-last core reset, and a record is free for it.
+read before more than 144 crossings newer than its newest crossing N are
+written (432 ``clk_core`` cycles). At most 8 accepts are ahead of it, and
+each of them is read within 16 crossings of reaching the reader. Every
+crossing of its window is therefore held when ``LATENCY`` is at most 366,
+the crossing was written after the last core reset, and a record is free
+for it.
 
 Release 1.1 gives no such bound to an accept behind others. Its read can come
 as late as its header leaves.
