@@ -187,6 +187,61 @@ eco-coverage: eco-sources
 eco-mutants: eco-sources
 	signoff run $(ECO_CONFIG) --only mutants -j 12 --out build/signoff/eco_mutants
 
+# RELEASE 1.2 LAYOUT
+# eco/function.tcl copies the changed registers' cones from the patch into release 1.1's final
+# database, and the frozen clock ECO, repair passes and final stage then act on its result. The
+# frozen scripts write under build/flow and build/signoff of the folder they run in, so they run
+# in a work root of their own whose flow, sdc, scripts, signoff, eco and build/eco are links to
+# the checkout's. The extractions run from the checkout, with the ECO's configuration.
+ECO_ROOT     := $(ECO)/layout
+ECO_RESULTS  := $(ECO_ROOT)/build/flow/results
+ECO_LOGS     := build/flow/logs
+ECO_PATCH    := $(ECO_FLOW)/results/function_patch.tcl
+ECO_LAYOUT_STAMPS := $(ECO_FLOW)/stamps/layout
+eco_extract   = signoff run $(ECO_CONFIG) --only parasitics -j 4 -D layout=$(1) --out $(ECO_ROOT)/build/signoff/$(2)
+eco_spef      = SPEF_SLOW=build/signoff/$(1)/parasitics/slow_1p08V_125C.spef SPEF_FAST=build/signoff/$(1)/parasitics/fast_1p32V_m40C.spef
+
+.PHONY: eco-layout eco-root
+eco-layout: $(ECO_RESULTS)/8_final.gds
+
+eco-root:
+	mkdir -p $(addprefix $(ECO_ROOT)/build/flow/,results reports logs objects) $(ECO_ROOT)/build/signoff
+	for link in flow sdc scripts signoff eco; do ln -sfn ../../../$$link $(ECO_ROOT)/$$link; done
+	ln -sfn ../.. $(ECO_ROOT)/build/eco
+
+$(ECO_LAYOUT_STAMPS)/function.sha1: final eco-cones FORCE
+	@mkdir -p $(ECO_LAYOUT_STAMPS)
+	$(call stamp,$@,$(STAMPS)/final.sha1 $(ECO_STAMPS)/synth.sha1 $(ECO_PATCH) eco/function.tcl flow/load.tcl flow/layer_rc.tcl flow/eco_edit.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+$(ECO_LAYOUT_STAMPS)/eco.sha1: $(ECO_LAYOUT_STAMPS)/function.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_edit.tcl flow/clock_eco.tcl flow/clock_pads.tcl flow/clock_arrival.tcl flow/skew_schedule.tsv scripts/check_clocks.tcl sdc/flow.sdc sdc/func.sdc sdc/scan_shift.sdc sdc/common.sdc)
+$(ECO_LAYOUT_STAMPS)/final.sha1: $(ECO_LAYOUT_STAMPS)/eco.sha1 FORCE
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/final.tcl flow/picture_final.tcl)
+
+$(ECO_RESULTS)/7_route.odb: $(ECO_LAYOUT_STAMPS)/function.sha1
+	$(MAKE) --no-print-directory eco-root
+	cd $(ECO_ROOT) && ECO_BASE=$(CURDIR)/$(RESULTS)/8_final.odb ECO_PATCH=$(ECO_PATCH) \
+	    $(OPENROAD) eco/function.tcl 2>&1 | tee $(ECO_LOGS)/function.log
+
+# The clock check on the function route's extraction shows what the route moved, ahead of the
+# clock ECO, so a miss there does not stop the stage. It must still reach its verdict.
+$(ECO_RESULTS)/7_3_eco.odb: $(ECO_LAYOUT_STAMPS)/eco.sha1 | $(ECO_RESULTS)/7_route.odb
+	$(call eco_extract,7_route,clock_parasitics)
+	cd $(ECO_ROOT) && { ODB=build/flow/results/7_route.odb REPORT=build/flow/reports/route_clocks.rst $(call eco_spef,clock_parasitics) \
+	    openroad -exit -no_splash -threads 4 scripts/check_clocks.tcl || true; } 2>&1 | tee $(ECO_LOGS)/route_clocks.log
+	grep -Eq '^CHECK (PASSED|FAILED)' $(ECO_ROOT)/$(ECO_LOGS)/route_clocks.log
+	cd $(ECO_ROOT) && ECO_INPUT=7_route ECO_OUTPUT=7_1_clock CLOCK_PARASITICS=build/signoff/clock_parasitics/parasitics \
+	    $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(ECO_LOGS)/clock_eco.log
+	$(call eco_extract,7_1_clock,eco_parasitics_1)
+	cd $(ECO_ROOT) && ECO_PASS=1 ECO_INPUT=7_1_clock ECO_OUTPUT=7_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_1.log
+	$(call eco_extract,7_2_eco,eco_parasitics_2)
+	cd $(ECO_ROOT) && ECO_PASS=2 ECO_INPUT=7_2_eco ECO_OUTPUT=7_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_2.log
+
+# The base recipe of the final stage and the GDS runs in the work root, where the layer map finds
+# its LEFs beside the ECO's DEF. Its inputs there are taken as made.
+$(ECO_RESULTS)/8_final.gds: $(ECO_LAYOUT_STAMPS)/final.sha1 | $(ECO_RESULTS)/7_3_eco.odb
+	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile -B -o $(STAMPS)/final.sha1 -o $(RESULTS)/7_3_eco.odb \
+	    $(RESULTS)/8_final.gds
+
 # WIRE RC FIT
 # The estimates' wire RC is fitted to the sign-off extraction of the routed layout, which the ECO
 # target writes. RC_FIT_SOURCE can name another build folder that holds both. layer-rc-check
