@@ -403,8 +403,35 @@ ci:
 # one has failed, and the last line counts the failures.
 SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views power-breakdown
 
+# Release 1.2 is judged by its own configuration in the same run. The ECO stage starts once release
+# 1.1's final database is written and runs beside release 1.1's sign-off. Its views and own checks
+# run in the ECO's work root, where build/flow holds the ECO's layout and make is kept from
+# remaking release 1.1's stages.
+ECO_OWN  := check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views power-breakdown
+ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile -o $(RESULTS)/8_final.gds \
+            -o $(RESULTS)/5_place.odb SIGNOFF_CONFIG=$(ECO_CONFIG)
+ECO_SPEF := $(CURDIR)/build/signoff/logrunner_rwc_eco/parasitics
+
+.PHONY: eco-views eco-signoff
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
+
+eco-signoff: eco-views
+	@mkdir -p build/signoff; failed=0; \
+	signoff run $(ECO_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc_eco 2>&1 | tee build/signoff/signoff_eco.log \
+	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: ECO signoff run"; }; \
+	export SPEF_SLOW=$(ECO_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(ECO_SPEF)/fast_1p32V_m40C.spef; \
+	export POWER_RUN=$(CURDIR)/build/signoff/logrunner_rwc_eco; \
+	for check in $(ECO_OWN); do \
+	    $(ECO_MAKE) $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: ECO $$check"; }; \
+	done; \
+	echo "ECO sign-off: $$failed parts failed"; \
+	[ $$failed -eq 0 ]
+
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
+	$(MAKE) --no-print-directory eco-layout > build/signoff/eco_layout.log 2>&1 & eco_layout=$$!; \
 	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: views"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
 	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
@@ -413,5 +440,8 @@ signoff: final
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: $$check"; }; \
 	done; \
+	wait $$eco_layout || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: eco-layout (build/signoff/eco_layout.log)"; }; \
+	unset SPEF_SLOW SPEF_FAST; \
+	$(MAKE) --no-print-directory eco-signoff || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: eco-signoff"; }; \
 	echo "sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]

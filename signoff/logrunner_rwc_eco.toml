@@ -39,18 +39,18 @@ figure = "clock_power_mw"
 max = 24
 
 # HAND-OFF VIEWS
-# make eco-views writes them to build/eco/handoff ahead of the run.
+# make eco-views writes them to the ECO work root's build/handoff ahead of the run.
 [[rebuilt]]
 committed = "views/eco/logrunner_rwc.lef"
-built = "build/eco/handoff/logrunner_rwc.lef"
+built = "build/eco/layout/build/handoff/logrunner_rwc.lef"
 
 [[rebuilt]]
 committed = "views/eco/logrunner_rwc_*.lib"
-built = "build/eco/handoff/logrunner_rwc_*.lib"
+built = "build/eco/layout/build/handoff/logrunner_rwc_*.lib"
 
 [[rebuilt]]
 committed = "views/eco/pin_order.tcl"
-built = "build/eco/handoff/pin_order.tcl"
+built = "build/eco/layout/build/handoff/pin_order.tcl"
 
 # SCAN
 # The chains are stitched after placement; the RTL has the scan ports, with the outputs tied low.
