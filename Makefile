@@ -192,7 +192,8 @@ eco-mutants: eco-sources
 # database, and the frozen clock ECO, repair passes and final stage then act on its result. The
 # frozen scripts write under build/flow and build/signoff of the folder they run in, so they run
 # in a work root of their own whose flow, sdc, scripts, signoff, eco and build/eco are links to
-# the checkout's. The extractions run from the checkout, with the ECO's configuration.
+# the checkout's, by absolute path since build/ may itself be a link. The extractions run from the
+# checkout, with the ECO's configuration.
 ECO_ROOT     := $(ECO)/layout
 ECO_RESULTS  := $(ECO_ROOT)/build/flow/results
 ECO_LOGS     := build/flow/logs
@@ -206,7 +207,9 @@ eco-layout: $(ECO_RESULTS)/8_final.gds
 
 eco-root:
 	mkdir -p $(addprefix $(ECO_ROOT)/build/flow/,results reports logs objects) $(ECO_ROOT)/build/signoff
-	for link in flow sdc scripts signoff eco; do ln -sfn ../../../$$link $(ECO_ROOT)/$$link; done
+	for link in flow sdc scripts signoff eco; do ln -sfn $(CURDIR)/$$link $(ECO_ROOT)/$$link; done
+	ln -sfn $(CURDIR)/$(ECO_SRC)/rtl $(ECO_ROOT)/rtl
+	ln -sfn $(CURDIR)/tests $(ECO_ROOT)/tests
 	ln -sfn ../.. $(ECO_ROOT)/build/eco
 
 $(ECO_LAYOUT_STAMPS)/function.sha1: final eco-cones FORCE

@@ -387,7 +387,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0
      - 951,586
-   * - release 1.2 trial (``runs/eco1/layout.rst``): cone patch of 774 cells on release 1.1's database, 555 dead gates removed, clock ECO and repair passes again; equiv, timing, routing, antenna and placement pass, frozen passes with its exceptions; spread 0.499 ns, ports within 0.087 ns, SRAM pins within 0.068 ns
+   * - release 1.2 trial (``runs/function_eco/layout.rst``): cone patch of 774 cells on release 1.1's database, 555 dead gates removed, clock ECO and repair passes again; equiv, timing, routing, antenna and placement pass, frozen passes with its exceptions; spread 0.499 ns, ports within 0.087 ns, SRAM pins within 0.068 ns
      - fdeb1aa
      - sign-off (trial)
      - +0.411
