@@ -408,3 +408,55 @@ frozen RTL.
        three ``clk_core`` cycles apart, so the bench keeps its own accepts
        one per crossing (seen failing with ``+accept_spacing=1``). The
        starvation itself is not run.
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The plan of the release 1.2 change (section "Changes after RTL freeze" of the
+plan) was reviewed the same way before the patch was written, and the ECO's
+own runs added the last rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER1
+     - The bench already has 12 runs, the sign-off command's limit, so
+       the failing case of OF1 cannot get a run of its own.
+     - medium
+     - The accept stream is a phase at the end of ``test=overwrite``:
+       3,600 accepts in consecutive ``clk_core`` cycles at ``LATENCY``
+       366 with the accept queue full, then 200 accepts one per crossing.
+       The spacing check skips only the stream's own accepts.
+     - ``test=overwrite,seed=6`` under ``signoff/logrunner_rwc_eco.toml``
+       (``runs/function_eco/bench.rst``)
+   * - ER2
+     - The model bounds only ``LOST`` and lets an accept behind others be
+       read as late as its header, so release 1.1 passes a starved burst
+       that the bench can see.
+     - high
+     - The interface gives a read deadline of 144 crossings after the
+       accept's newest crossing, and the patched model holds every accept
+       that produces an event to it. The header check fails an event that
+       is truncated although the deadline holds its window.
+     - The stream phase fails on release 1.1's RTL (event for L1 ID 2202
+       truncated, header 1,210 crossings after its newest) and passes on
+       the patch (``runs/function_eco/bench.rst``)
+   * - ER3
+     - Two discards in one cycle would step ``LOST`` by two, past the
+       carry flag that ``rwc_counter`` sets at 0x0000FFFF, and the high
+       half would miss its carry from 0x0000FFFE. No run reaches it.
+     - medium
+     - Not reachable in release 1.2. A discard at the input needs a cycle
+       without a take (``lost_arrival`` carries ``~take``) and a discard at
+       the take needs a take, so ``cnt_lost`` stays one pulse a cycle and
+       the counter is unchanged.
+     - ACCEPTS = IGNORED + LOST + EVENTS exactly after the stream phase,
+       with 3,503 discards in it (``runs/function_eco/bench.rst``); the
+       comparison of the two syntheses finds the counter's own registers
+       unchanged (``runs/function_eco/compare.rst``)
