@@ -191,9 +191,10 @@ eco-mutants: eco-sources
 # eco/function.tcl copies the changed registers' cones from the patch into release 1.1's final
 # database, and the frozen clock ECO, repair passes and final stage then act on its result. The
 # frozen scripts write under build/flow and build/signoff of the folder they run in, so they run
-# in a work root of their own whose flow, sdc, scripts, signoff, eco and build/eco are links to
-# the checkout's, by absolute path since build/ may itself be a link. The extractions run from the
-# checkout, with the ECO's configuration.
+# in a work root of their own. Its flow, sdc, scripts, signoff, eco and tests are links to the
+# checkout's, by absolute path since build/ may itself be a link, rtl is the patched copy, and
+# build/eco leads back to the ECO folder. The pins are frozen, so the pin order is release 1.1's.
+# The extractions run from the checkout, with the ECO's configuration.
 ECO_ROOT     := $(ECO)/layout
 ECO_RESULTS  := $(ECO_ROOT)/build/flow/results
 ECO_LOGS     := build/flow/logs
@@ -211,6 +212,7 @@ eco-root:
 	ln -sfn $(CURDIR)/$(ECO_SRC)/rtl $(ECO_ROOT)/rtl
 	ln -sfn $(CURDIR)/tests $(ECO_ROOT)/tests
 	ln -sfn ../.. $(ECO_ROOT)/build/eco
+	cp $(RESULTS)/pin_order.tcl $(ECO_RESULTS)/
 
 $(ECO_LAYOUT_STAMPS)/function.sha1: final eco-cones FORCE
 	@mkdir -p $(ECO_LAYOUT_STAMPS)
