@@ -434,6 +434,19 @@ eco-signoff: eco-views
 	echo "ECO sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
+# Setup and hold of the paths that the patch changed, on release 1.1's layout and on the ECO's, each
+# with its own sign-off extraction, for the run record after make signoff.
+ECO_PATHS := $(ECO)/paths
+changed_paths = ODB=$(1) SPEF_SLOW=$(2)/slow_1p08V_125C.spef SPEF_FAST=$(2)/fast_1p32V_m40C.spef \
+    CHANGED=$(ECO_FLOW)/reports/changed_registers.txt REPORT=$(ECO_PATHS)/$(3).txt \
+    openroad -exit -no_splash -threads 4 eco/changed_paths.tcl 2>&1 | tee $(ECO_PATHS)/$(3).log
+
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_PATHS)
+	$(call changed_paths,$(RESULTS)/8_final.odb,build/signoff/logrunner_rwc/parasitics,release11)
+	$(call changed_paths,$(ECO_RESULTS)/8_final.odb,build/signoff/logrunner_rwc_eco/parasitics,release12)
+
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
 	$(MAKE) --no-print-directory eco-layout > build/signoff/eco_layout.log 2>&1 & eco_layout=$$!; \
