@@ -380,7 +380,7 @@ Open findings
 -------------
 
 Found after the second review, while coverage was raised. Not fixed in the
-frozen RTL.
+frozen RTL of release 1.1, and fixed by the ECO of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -404,10 +404,12 @@ frozen RTL.
        crossing (three cycles), and the reader then takes in the other two
        cycles. A fix counts two discards in one cycle and lets the take go
        ahead.
-     - Input rule only: every bench run fails on two accepts fewer than
-       three ``clk_core`` cycles apart, so the bench keeps its own accepts
-       one per crossing (seen failing with ``+accept_spacing=1``). The
-       starvation itself is not run.
+     - Closed in release 1.2 (ER1 to ER3): the reader takes the head
+       whenever it is idle, and an arrival enters a full queue in the
+       cycle the head leaves. The accept stream of ``test=overwrite``
+       fails on release 1.1's RTL and passes on release 1.2's
+       (``runs/function_eco/bench.rst``, ``runs/signoff6``). Release 1.1
+       keeps the input rule.
 
 Review of the release 1.2 ECO
 -----------------------------
@@ -460,3 +462,56 @@ own runs added the last rows.
        with 3,503 discards in it (``runs/function_eco/bench.rst``); the
        comparison of the two syntheses finds the counter's own registers
        unchanged (``runs/function_eco/compare.rst``)
+   * - ER4
+     - The detailed route of a change on a routed database also moves
+       neighbouring nets and the clock trunks, while release 1.1 keeps
+       only 0.036 ns of its 0.125 ns port and trigger offset goal and
+       0.05 ns of its 0.55 ns spread goal.
+     - high
+     - The ECO stage runs the clock check on the extraction of the
+       function route, then the frozen clock ECO and root sizing, and the
+       repair passes on fresh extractions, before the final stage.
+     - ``scripts/check_clocks.tcl`` on the function route's extraction
+       (every figure within 2 ps of release 1.1) and on the sign-off
+       extraction of the ECO (``runs/function_eco/layout.rst``,
+       ``runs/signoff6``)
+   * - ER5
+     - The take also sets the next state of ``u_record_table.tag_copy``,
+       where release 1.1's worst setup path starts (+0.495 ns). A copied
+       cone that is slower there costs the worst path directly.
+     - medium
+     - The new take is shallower (``~lost_arrival`` leaves it). The
+       tag's new cone is placed next to its fan-in, and the first repair
+       pass mends what the extraction shows.
+     - ``make eco-paths`` on both sign-off extractions: setup at
+       ``tag_copy`` and on the paths from it, before and after
+       (``runs/signoff6``)
+   * - ER6
+     - A cone copied from the synthesis netlist comes without the buffers
+       that repair gave release 1.1. On the extraction of the clock ECO's
+       result 46 nets of the copied cones were over the fanout limit and
+       setup was -0.611 ns.
+     - medium
+     - The frozen first repair pass runs on that extraction and mends
+       them (46 buffers, 6 cells upsized).
+     - the command's ``electrical`` and ``slack`` checks on the ECO
+       (``runs/function_eco/layout.rst``)
+   * - ER7
+     - The frozen clock ECO pads every port leaf whose earliest flop lies
+       over 50 ps before the mean, whether the ECO moved it or not. On
+       release 1.1's own layout it adds 7 pads, and 18 after the cone
+       patch.
+     - low
+     - Left as it is: the pads only bring port flops nearer the mean, and
+       each added pad and the leaf buffer behind it are named exceptions
+       of ``[frozen]``.
+     - the command's ``frozen`` check with its exception list
+   * - ER8
+     - The frozen flow scripts write under ``build/flow`` and
+       ``build/signoff``, so an ECO run beside them would overwrite
+       release 1.1's database.
+     - medium
+     - The ECO runs in a work root of its own (``build/eco/layout``),
+       whose ``build/flow`` holds only the ECO's files.
+     - ``make signoff`` judges both configurations in one run
+       (``runs/signoff6``)
