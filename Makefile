@@ -447,6 +447,17 @@ eco-paths:
 	$(call changed_paths,$(RESULTS)/8_final.odb,build/signoff/logrunner_rwc/parasitics,release11)
 	$(call changed_paths,$(ECO_RESULTS)/8_final.odb,build/signoff/logrunner_rwc_eco/parasitics,release12)
 
+# Nets whose wiring the ECO changed, by class, and the new cells on the layout, for the same record.
+.PHONY: eco-moved eco-picture
+eco-moved:
+	@mkdir -p $(ECO_PATHS)
+	python3 eco/moved_nets.py $(RESULTS)/8_final.def $(ECO_RESULTS)/8_final.def | tee $(ECO_PATHS)/moved_nets.txt
+
+eco-picture:
+	@mkdir -p $(ECO_PATHS)
+	ODB=$(ECO_RESULTS)/8_final.odb PICTURE=$(ECO_PATHS)/patch.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash eco/picture_patch.tcl 2>&1 | tee $(ECO_PATHS)/picture.log
+
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
 	$(MAKE) --no-print-directory eco-layout > build/signoff/eco_layout.log 2>&1 & eco_layout=$$!; \
