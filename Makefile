@@ -448,6 +448,7 @@ eco-paths:
 	$(call changed_paths,$(ECO_RESULTS)/8_final.odb,build/signoff/logrunner_rwc_eco/parasitics,release12)
 
 # Nets whose wiring the ECO changed, by class, and the new cells on the layout, for the same record.
+# Highlights are drawn only in a session with a window, hence openroad -gui under Xvfb.
 .PHONY: eco-moved eco-picture
 eco-moved:
 	@mkdir -p $(ECO_PATHS)
@@ -455,8 +456,8 @@ eco-moved:
 
 eco-picture:
 	@mkdir -p $(ECO_PATHS)
-	ODB=$(ECO_RESULTS)/8_final.odb PICTURE=$(ECO_PATHS)/patch.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit -no_splash eco/picture_patch.tcl 2>&1 | tee $(ECO_PATHS)/picture.log
+	ODB=$(ECO_RESULTS)/8_final.odb BASE=$(RESULTS)/8_final.odb PICTURE=$(CURDIR)/$(ECO_PATHS)/patch.png xvfb-run -a -s "-screen 0 1600x1000x24" \
+	    openroad -gui -no_splash -threads 4 eco/picture_patch.tcl 2>&1 | tee $(ECO_PATHS)/picture.log
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
