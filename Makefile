@@ -454,6 +454,15 @@ eco-moved:
 	@mkdir -p $(ECO_PATHS)
 	python3 eco/moved_nets.py $(RESULTS)/8_final.def $(ECO_RESULTS)/8_final.def | tee $(ECO_PATHS)/moved_nets.txt
 
+# The committed Liberty views of both releases, arc by arc.
+.PHONY: eco-liberty
+eco-liberty:
+	@mkdir -p $(ECO_PATHS)
+	for corner in slow typ fast; do \
+	    echo "corner $$corner"; \
+	    python3 eco/compare_liberty.py views/logrunner_rwc_$$corner.lib views/eco/logrunner_rwc_$$corner.lib || exit 1; \
+	done | tee $(ECO_PATHS)/liberty.txt
+
 eco-picture:
 	@mkdir -p $(ECO_PATHS)
 	ODB=$(ECO_RESULTS)/8_final.odb BASE=$(RESULTS)/8_final.odb PICTURE=$(CURDIR)/$(ECO_PATHS)/patch.png xvfb-run -a -s "-screen 0 1600x1000x24" \

@@ -10,10 +10,45 @@ and registers are specified in the Logrunner-RWC interface, and the clock
 trees and the floorplan in the Logrunner-RWC plan.
 
 Measured figures name the run record they come from. The current layout is
-release 1.1, that of ``runs/signoff5`` (flow of commit d33e237). It is
-signed off: the sign-off command passes on it and so does every one of our
-own checks. Release 1.0 (``runs/signoff3``) has the same outline, pins and
-ports.
+release 1.2, that of ``runs/signoff6``. It is release 1.1's layout
+(``runs/signoff5``, flow of commit d33e237) with one change of function
+made as an ECO, and its views are in ``views/eco/``. It is signed off: the
+sign-off command passes on it and so does every one of our own checks.
+Releases 1.0 (``runs/signoff3``) and 1.1 have the same outline, pins and
+ports, and release 1.1's views stay in ``views/``.
+
+Changes in release 1.2
+----------------------
+
+The function changes only when L1 accepts come in consecutive ``clk_core``
+cycles with 8 accepts waiting, which the TTC decoder never does in normal
+operation (the interface, section "Queues and discarded accepts").
+
+- The window reader takes the accept queue's head in every cycle in which
+  it is idle. An accept that arrives at a full queue enters it in the cycle
+  the head leaves, and is discarded and counted in ``LOST`` otherwise.
+  Release 1.1 held the reader back under such a stream, so that readout
+  stopped for as long as the stream lasted (finding OF1 of the design
+  review).
+- Every accept that is not counted in ``LOST`` has its window read within a
+  written deadline of 144 crossings after its newest crossing (the
+  interface, section "Read deadline"). Its event carries its crossings'
+  items whenever ``LATENCY`` is at most 366.
+- Ports, registers, the event format, throughput and the reset behaviour do
+  not change.
+
+For the chip the layout is a drop-in replacement for release 1.1. The
+outline, the pins and the pin order are unchanged, and the committed LEF and
+pin order of release 1.2 equal release 1.1's. In the Liberty views single
+pins of ``cand_data``, ``cand_bcid``, ``trig_in`` and ``trig_out`` move by
+up to 0.107 ns at the slow corner and 0.044 ns at the fast corner, because
+the ECO's clock step padded 17 port leaves whose earliest flop was more than
+50 ps before the mean. Over each bus the worst setup and hold requirement
+and the latest clock-to-output move by 11 ps at most, and the setup arc of
+``rst_core_n`` by 30 ps. Setup inside the block is +0.411
+ns (release 1.1: +0.495) and hold +0.033 ns (+0.035), the register means of
+the clocks move by 3 ps at most, and power on the workload rises from 64.58
+to 64.68 mW (``runs/signoff6``).
 
 Outline and pins
 ----------------
@@ -43,7 +78,7 @@ The pins sit on the die edge, on Metal3 at a 0.84 um pitch on the west and
 east edges and on Metal4 at a 0.96 um pitch on the north and south edges.
 Each group below is continuous and in the order given, from south to north
 on the west and east edges and from west to east on the other two. The
-positions are pin centres in the layout of ``runs/signoff5``, which keeps the
+positions are pin centres in the layout of ``runs/signoff6``, which keeps the
 pin order of release 1.0.
 
 .. list-table::
@@ -113,8 +148,8 @@ points. ``scripts/power_sources.tcl`` writes them from the grid to
 ``signoff/power_sources.toml``. A chip grid with a wider pitch, or with vias
 left out at some crossings, raises the drop inside the block.
 
-The static drop inside the block is 0.10% (1.24 mV) at the workload's
-64.6 mW (``runs/signoff5``), against the specification's 3% per rail. In the
+The static drop inside the block is 0.10% (1.25 mV) at the workload's
+64.7 mW (``runs/signoff6``), against the specification's 3% per rail. In the
 chip the drops of the two levels add, so the 3% must be shared out between
 them. With the block at 0.10%, the chip's own grid may drop at most 2.90%
 (34.7 mV) down to the feed points.
@@ -175,7 +210,7 @@ Each clock is defined at its pin with no source latency. The budgets count
 from the mean clock arrival at the registers of the port's clock, not from
 the clock pin, and the constraints take as reference the register whose
 arrival is nearest that mean at every corner. The block's registers see each
-clock at the following delays after the edge at its pin (``runs/signoff5``,
+clock at the following delays after the edge at its pin (``runs/signoff6``,
 ``func``, and ``scan_shift`` for ``scan_clk``):
 
 .. list-table::
@@ -187,10 +222,10 @@ clock at the following delays after the edge at its pin (``runs/signoff5``,
      - insertion, slow (ns)
      - insertion, fast (ns)
    * - ``clk_core``
-     - 1.950
-     - 0.873
-     - 2.255
-     - 1.039
+     - 1.953
+     - 0.874
+     - 2.257
+     - 1.040
    * - ``clk_ro``
      - 1.941
      - 0.841
@@ -202,19 +237,19 @@ clock at the following delays after the edge at its pin (``runs/signoff5``,
      - 1.990
      - 0.823
    * - ``scan_clk``
-     - 1.949
-     - 0.870
-     - 2.255
-     - 1.039
+     - 1.952
+     - 0.871
+     - 2.257
+     - 1.040
 
 Insertion is the latest arrival at any clock sink, SRAM pins included,
 against the specification's 2.7 ns at the slow corner. A neighbour gets
 exactly the budget above when its register that talks to the port is
-clocked together with the block's register mean, for ``clk_core`` 1.950 ns
+clocked together with the block's register mean, for ``clk_core`` 1.953 ns
 after the edge at the block's ``clk_core`` pin at the slow corner and
-0.873 ns at the fast corner. Release 1.0's were 2.217 and 0.972 ns, so a
-neighbour balanced to release 1.0 must move its clock 0.27 ns earlier at
-the slow corner. The block is closed against the budgets as
+0.874 ns at the fast corner. Release 1.1's were 1.950 and 0.873 ns and
+release 1.0's 2.217 and 0.972 ns, so a neighbour balanced to release 1.0
+must move its clock 0.26 ns earlier at the slow corner. The block is closed against the budgets as
 written, so any difference comes out of the neighbour's side. An earlier
 neighbour clock leaves less setup time on the block's outputs and more on
 its inputs, and moves the hold margins the other way.
@@ -226,18 +261,19 @@ Every SRAM clock pin is scheduled 1.1 ns early against the register mean of
 its clock (the plan, section "Clock tree and skew schedule"). This is not
 seen at the ports. Port registers and both pass-through stages are held at
 zero offset, so the segment finder and the trigger serializers keep their
-4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff5``
+4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff6``
 at the slow corner in ``func`` the ``clk_core`` port registers lie within
--0.054 to +0.088 ns of the mean and the pass-through stages within -0.049 to
-+0.049 ns, inside the 0.15 ns tolerance, and the port registers of
-``clk_ro`` and ``clk_apb`` within 0.054 ns in both modes. The SRAM clock pins
+-0.051 to +0.085 ns of the mean and the pass-through stages within -0.046 to
++0.053 ns, inside the 0.15 ns tolerance, and the port registers of
+``clk_ro`` and ``clk_apb`` within 0.055 ns in both modes. The SRAM clock pins
 lie within 0.068 ns of their written -1.10 ns in both modes.
 
 The schedule as delivered lists every entry with its reason, every SRAM clock
 pin with its written and achieved offsets, and the port and pass-through
 groups with their count and range, at both corners in both modes. It is
 written by ``scripts/check_clocks.tcl`` and kept with each run record as
-``runs/<record>/skew_schedule.rst``, now ``runs/signoff5/skew_schedule.rst``.
+``runs/<record>/skew_schedule.rst``, now ``runs/signoff6/skew_schedule.rst``
+(release 1.1: ``runs/signoff5/skew_schedule.rst``).
 
 Resets and test
 ---------------
@@ -251,11 +287,11 @@ The test ports are described in the interface, section "Test mode". In
 ``scan_shift`` the block is timed with one scan clock edge at all three
 clock pins at once, and the roots of ``clk_ro`` and ``clk_apb`` are padded and
 sized so that their register means match ``clk_core``'s (within 0.02 ns in
-``runs/signoff5``). The chip must deliver the scan clock to the three clock
+``runs/signoff6``). The chip must deliver the scan clock to the three clock
 pins with matched delays, because the shift hold paths between the domains
 keep little margin at the fast corner: the second ECO pass repairs them in
 ``scan_shift`` to 0.03 ns on its estimate, and every hold path of the block
-keeps at least +0.035 ns on the extraction of ``runs/signoff5``. The removal
+keeps at least +0.033 ns on the extraction of ``runs/signoff6``. The removal
 of ``rst_core_n`` at its reset synchronizer keeps +0.084 ns against the
 tester's input timing. The tester gets 10 ns on each side of
 the 50 ns scan clock on every port (``sdc/scan_shift.sdc``).
@@ -264,7 +300,7 @@ Routing over the block
 ----------------------
 
 The chip may route over the block on TopMetal2 only, where the block has no
-shape (0 objects in the GDS, ``runs/signoff5``). Two TopMetal2 lines that run
+shape (0 objects in the GDS, ``runs/signoff6``). Two TopMetal2 lines that run
 side by side for more than 50 um must be at least 5 um apart where one of
 them is wider than 5 um (the kit's rule TM2.bR). This holds for power
 straps and rings as well as for signals, and so also for the chip grid's
@@ -321,23 +357,24 @@ of each tree is given on the clock pin as a clock-tree-path arc, and the
 clock-to-output and check arcs count from the clock pin, so they hold once
 the chip's clocks are propagated.
 
-The LEF, the Liberty views and the pin order are also committed in
-``views/``, and the sign-off run checks that they equal the ones just built.
+The LEF, the Liberty views and the pin order are also committed, release
+1.1's in ``views/`` and release 1.2's in ``views/eco/``, and each
+configuration's sign-off run checks that its own equal the ones just built.
+``make eco-views`` writes release 1.2's under ``build/eco/layout/build/handoff/``.
 ``make compare-views`` holds the views against each other and, at every
 corner, a few Liberty arcs against timing on the final layout. The schedule
 of the current layout, as generated by ``scripts/check_clocks.tcl``, is kept
-in ``runs/signoff5/skew_schedule.rst``.
+in ``runs/signoff6/skew_schedule.rst``.
 
 Open items
 ----------
 
-Nothing is open in ``signoff/pending``. Two findings stand, and neither is
-seen at the ports in normal operation:
+Nothing is open in ``signoff/pending``. Finding OF1 of the design review
+(the window reader starved under an accept in every cycle with a full accept
+queue) is closed in release 1.2 and stands in release 1.1. One weakness
+stands, and it is not seen at the ports in normal operation:
 
-- The window reader can starve under an accept in every cycle with a full
-  accept queue (open finding OF1 of the design review). The interface
-  expects at most one accept per crossing, and the testbench fails any run
-  that breaks that rule.
-- The port registers and pass-through stages keep only 0.011 ns of their
-  0.15 ns offset tolerance (0.139 ns off zero in ``scan_shift`` at the slow
-  corner). A change to the clock tree must be checked against it.
+- The port registers and pass-through stages lie up to 0.087 ns off zero
+  in release 1.2 (``scan_shift``, slow corner), which leaves 0.063 ns of
+  their 0.15 ns offset tolerance (release 1.0 kept only 0.011 ns). A change
+  to the clock tree must be checked against it.

@@ -396,6 +396,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - not run
      - 953,723
+   * - release 1.2 run (``runs/signoff6``): one ``make signoff`` of both configurations, SIGNOFF PASS for each and every own check passed; release 1.1 reproduced exactly; ECO spread 0.499 ns, ports within 0.087 ns, SRAM pins within 0.068 ns, insertion 2.257 ns, 64.68 mW; 838 cells added, 555 removed, 2,175 nets rerouted
+     - 49df98a
+     - sign-off
+     - +0.411
+     - 0
+     - +0.033 (fast, ``func``)
+     - none
+     - 0
+     - 953,723
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -22,7 +22,9 @@ Its ``make views`` wrote the views of this layout, and they were copied into
 the clone's ``views/`` before the sign-off command compared them, then
 committed as d33e237. Every file that a stage of this run read is therefore
 the one of d33e237. A second ``make signoff`` in a clean clone of d33e237
-was started as a check of that; it had not finished when these records were written.
+was started as a check of that; it had not finished when these records were written. The
+release 1.2 run (``runs/signoff6``) later rebuilt this layout in a clean clone
+and reproduced every figure.
 
 The command gave::
 
