@@ -8,7 +8,7 @@ packed event on a 32-bit readout stream through an output FIFO on its own
 clock. A 128-bit trigger bus passes through in two cycles. The block is built
 in IHP SG13G2 at 120.24 MHz as one flat hard macro with nine SRAM macros.
 
-![Routed layout](runs/signoff5/layout.png)
+![Routed layout](runs/signoff6/layout.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the integration notes (`doc/integration.rst`) and the
@@ -19,64 +19,82 @@ design review (`doc/design_review.rst`).
 The RTL is frozen at commit 18db89e, and the outline with it (die 2738.88 x
 1372.14 um, 3,758,127 um2; core 2729.28 x 1364.58 um).
 
-Release 1.1 is the signed-off layout and the hand-off in `views/`. `make
-signoff` of the flow of commit d33e237 gave SIGNOFF PASS from the sign-off
-command, and every own check passed on the same layout (`runs/signoff5`).
-Release 1.1 is commit 6d8fa12: `signoff run
-signoff/logrunner_rwc.toml --release` at that commit, on the same layout,
-gave SIGNOFF PASS with nothing open (31 checks, `runs/release2`).
-It keeps the RTL, the testbench and the reference model of release 1.0 and
-changes the physical design: a clock tree rebuilt for power
-(`runs/cts/cts4.rst`, `runs/cts/cts5.rst`), clock gates hung at the depth
-their domains need and trees balanced with the layer values they are routed
-on (`runs/cts/cts6.rst`), clock nets estimated with wire values of their own
-(`runs/clock_rc`), TopMetal1 tracks that both routers count alike
-(`runs/route4/route.rst`), and an ECO stage that trims the clocks on the
-sign-off extraction and can add cells to the routed database
-(`runs/eco3`). The clock gating of idle registers was built and verified on
-the RTL but is not in this release (`runs/power1/gating.rst`, design review
-CR1).
+Release 1.2 is the signed-off layout and the hand-off, with its views in
+`views/eco/`. It is release 1.1's routed database with one change of
+function made as an ECO, placement kept: the window reader takes the accept
+queue's head whenever it is idle, so that a stream of accepts in
+consecutive cycles no longer holds readout back (finding OF1 of the design
+review, the plan's section "Changes after RTL freeze"). The RTL, bench and
+model changes are patches in `eco/`, applied by `make` to copies, and the
+ECO has its own configuration, `signoff/logrunner_rwc_eco.toml`, with the
+same limits and a `[frozen]` table against release 1.1's database. One
+`make signoff` in a clean clone of commit 49df98a built release 1.1 and the
+ECO and gave SIGNOFF PASS for both configurations, with every own check
+passing on both layouts (`runs/signoff6`). Release 1.2 is commit 3a11d59,
+where `signoff run ... --release` of each configuration passed with nothing
+open (`runs/release3`).
 
-Release 1.0 (commit 9f236bb, layout of commit e08e578, `runs/signoff3`,
-release check `runs/release1`) stays rebuildable: check out commit 9f236bb
-and run `make signoff`; the flow of that commit builds the release 1.0 clock
-tree.
+Release 1.1 (commit 6d8fa12, layout of the flow of commit d33e237,
+`runs/signoff5`, release check `runs/release2`) keeps its views in
+`views/`. It has the RTL, testbench and reference model of release 1.0 and
+a physical design rebuilt for power and clock accuracy: a clock tree rebuilt
+for power (`runs/cts/cts4.rst`, `runs/cts/cts5.rst`), clock gates hung at
+the depth their domains need (`runs/cts/cts6.rst`), clock nets estimated
+with wire values of their own (`runs/clock_rc`), TopMetal1 tracks that both
+routers count alike (`runs/route4/route.rst`), and an ECO stage that trims
+the clocks on the sign-off extraction (`runs/eco3`). The clock gating of
+idle registers was built and verified on the RTL but is in neither release
+(`runs/power1/gating.rst`, design review CR1).
 
-The table gives both. Release 1.0's figures come from commit e08e578 and
-its run `runs/signoff3`; release 1.1's from commit d33e237 and its run
-`runs/signoff5`.
+Release 1.0 is commit 9f236bb (layout of commit e08e578, `runs/signoff3`,
+release check `runs/release1`).
 
-| target | specification | release 1.0 | release 1.1 |
-|---|---|---|---|
-| setup, slow corner, `func` | met | +0.353 ns | +0.495 ns |
-| setup, `scan_shift` | met | +34.04 ns | +34.08 ns |
-| hold, both modes, all corners | met | +0.024 ns at worst (fast, `scan_shift`) | +0.035 ns at worst (fast, both modes) |
-| slew, capacitance, fanout | Liberty limits | no miss | no miss |
-| clock-pin slew (typical) | 150 ps | no miss | no miss |
-| insertion delay | 2.7 ns or less | 2.525 ns (`clk_core`), 2.355 (`clk_ro`), 2.326 (`clk_apb`) | 2.255 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) |
-| skew outside the schedule | 0.6 ns or less | 0.506 ns (`clk_core`, both modes) | 0.500 ns (`clk_core`, both modes) |
-| schedule offsets | within 0.15 ns | SRAM pins within 0.125 ns of -1.10 ns | SRAM pins within 0.068 ns of -1.10 ns, both modes |
-| pass-through and port flops | zero offset | within 0.139 ns | within 0.089 ns, every clock, both modes |
-| hold buffers | 10% of cell area or less | 2.51% | 1.81% |
-| static IR drop | 3% or less per rail | 0.11% | 0.10% (1.24 mV) |
-| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) |
-| no TopMetal2 | none | 0 shapes | 0 shapes |
-| scan shift, four-state reset | pass | 8 chains, 8,464 flops; no unknown control output | the same |
-| full-event header interval | 16 crossings or less | 15.631 | 15.631 |
-| power, workload (typical) | project goal 72 mW | 85.04 mW (clock 37.05) | 64.58 mW (clock 16.81) |
-| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis | the same netlist |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+Each release is rebuilt from its own commit:
+
+| release | rebuild |
+|---|---|
+| 1.2 | at 3a11d59 or later, `make eco-layout` (release 1.1's database first, then the ECO), or `make signoff` for both with every check |
+| 1.1 | at 3a11d59 or later, `make final`; the frozen RTL, bench, model and flow are unchanged since 6d8fa12 |
+| 1.0 | check out 9f236bb and run `make signoff` |
+
+The table gives all three. Each column's figures come from its run:
+release 1.0 from `runs/signoff3` (commit e08e578), release 1.1 from
+`runs/signoff5` (d33e237) and release 1.2 from `runs/signoff6` (49df98a).
+
+| target | specification | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| setup, slow corner, `func` | met | +0.353 ns | +0.495 ns | +0.411 ns |
+| setup, `scan_shift` | met | +34.04 ns | +34.08 ns | +34.06 ns |
+| hold, both modes, all corners | met | +0.024 ns at worst (fast, `scan_shift`) | +0.035 ns at worst (fast, both modes) | +0.033 ns at worst (fast, both modes) |
+| slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss |
+| clock-pin slew (typical) | 150 ps | no miss | no miss | no miss |
+| insertion delay | 2.7 ns or less | 2.525 ns (`clk_core`), 2.355 (`clk_ro`), 2.326 (`clk_apb`) | 2.255 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) | 2.257 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) |
+| skew outside the schedule | 0.6 ns or less | 0.506 ns (`clk_core`, both modes) | 0.500 ns (`clk_core`, both modes) | 0.499 ns (`clk_core`, both modes) |
+| schedule offsets | within 0.15 ns | SRAM pins within 0.125 ns of -1.10 ns | SRAM pins within 0.068 ns of -1.10 ns, both modes | SRAM pins within 0.068 ns of -1.10 ns, both modes |
+| pass-through and port flops | zero offset | within 0.139 ns | within 0.089 ns, every clock, both modes | within 0.087 ns, every clock, both modes |
+| hold buffers | 10% of cell area or less | 2.51% | 1.81% | 1.81% |
+| static IR drop | 3% or less per rail | 0.11% | 0.10% (1.24 mV) | 0.10% (1.25 mV) |
+| DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | clean (main and extra rules) |
+| no TopMetal2 | none | 0 shapes | 0 shapes | 0 shapes |
+| scan shift, four-state reset | pass | 8 chains, 8,464 flops; no unknown control output | the same | the same |
+| full-event header interval | 16 crossings or less | 15.631 | 15.631 | 15.631 |
+| power, workload (typical) | project goal 72 mW | 85.04 mW (clock 37.05) | 64.58 mW (clock 16.81) | 64.68 mW (clock 16.88) |
+| standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis | the same netlist | 29,309 logic cells in the patched synthesis, 774 of them patched in |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100%, patched bench |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, patched bench |
 
 Release 1.1 also holds goals of its own, tighter than the specification,
 in the clock check: insertion 2.60 ns, spread 0.55 ns and every offset
-within 0.125 ns, all met on the layout above.
+within 0.125 ns. Release 1.2 meets them and its own goals: setup of
++0.353 ns or better and hold of +0.024 ns or better (release 1.0's figures),
+power of 72 mW or less and 24 mW or less in the clock network.
 
 Own checks are figures from the project's scripts on the sign-off
 extraction of the same layout, in both modes at the slow and fast corners.
 The skew schedule with its reasons and the arrivals achieved at both corners
-is `runs/signoff3/skew_schedule.rst` for release 1.0 and
-`runs/signoff5/skew_schedule.rst` for release 1.1. Power is the sign-off
+is `runs/signoff3/skew_schedule.rst` for release 1.0,
+`runs/signoff5/skew_schedule.rst` for release 1.1 and
+`runs/signoff6/skew_schedule.rst` for release 1.2. Power is the sign-off
 command's figure on the workload's activity at the typical corner. SRAM timing rests on the kit's Liberty
 views of the macros.
 
@@ -94,11 +112,17 @@ first trims the clocks on that extraction, because the global-route
 estimate cannot know the coupling of single clock nets (the `clk_apb` root
 came out 0.2 ns earlier than estimated, `runs/clock_rc`), and then repairs
 to 0.40 ns of setup and 0.03 ns of hold (`runs/eco3`, `runs/signoff5`).
+Release 1.2 copies the fan-in cones of the 78 registers whose next state
+changed (found by comparing the two syntheses) into release 1.1's final
+database, removes the 555 gates left dead, and then runs the same clock ECO
+and repair passes on the result, because the router also moves neighbouring
+nets and clock leaves (`runs/function_eco`, `runs/signoff6`).
 
-Known weaknesses: the window reader can starve under accepts in every cycle
-with a full accept queue (open finding OF1 in the design review; the bench
-fails any run whose accepts come closer than one per crossing), one control
-mutant survives (`u_window_reader.try_hit` stuck at 1 in the logic of
+Known weaknesses: in releases 1.0 and 1.1 the window reader can starve
+under accepts in every cycle with a full accept queue (finding OF1 of the
+design review, closed in release 1.2; the release 1.1 bench fails any run
+whose accepts come closer than one per crossing). One control mutant
+survives in both benches (`u_window_reader.try_hit` stuck at 1 in the logic of
 `records`, which only changes the record number of a crossing that the
 event does not hold and is not seen at the ports, `runs/bench/bench2.rst`),
 and in release 1.0 the port registers keep only 0.011 ns of the 0.15 ns
@@ -106,7 +130,9 @@ offset tolerance (0.139 ns off zero in `scan_shift`). In release 1.1 the
 `clk_ro` and `clk_apb` register means depend on the sizes of their root
 chains, whose delay cells drive runs that the estimate reads 0.2 ns off, so
 the ECO stage sizes them twice on the extraction; a change to the routes
-around them needs the same two steps.
+around them needs the same two steps. In release 1.2 the worst setup path
+still starts at the record table's lookup tag, 0.084 ns worse than in
+release 1.1, because the tag's outputs also drive the copied cones.
 
 ## Tools
 
@@ -114,13 +140,15 @@ The project needs the machine's `signoff` command (sign-off checks; only its
 SIGNOFF PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts (in
 `$FLOW_HOME`), Yosys, Verilator, Icarus Verilog, KLayout and the IHP SG13G2
 kit in `$PDK_ROOT`.
-`make congestion` also needs Xvfb (Debian package `xvfb`), because the
-routing heat map is drawn only in a window.
+`make congestion` and `make eco-picture` also need Xvfb (Debian package
+`xvfb`), because the routing heat map and highlights are drawn only in a
+window. The release 1.2 targets apply their patches with `patch`.
 
 ## Test
 
 `make ci` is the test command, and `.ci/run` calls it. It runs the bench,
-the mutants and coverage through `signoff`, the four-state reset simulation,
+the mutants and coverage through `signoff`, for release 1.1 and on patched
+copies for release 1.2, the four-state reset simulation,
 synthesis and the flow through placement with the floorplan and scan-chain
 check (`scripts/check_floorplan.tcl`), and `signoff run --early` on the
 placed database.
@@ -135,7 +163,7 @@ placed database.
 | `make eco` | a clock trim and two repair passes on the sign-off extraction of the routed database, in the chain to GDS (`runs/eco3`) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows, layers, supplies, chains, constraints |
 | `make early` | constraint and tap check on the placed database |
-| `make signoff` | the flow to GDS, every sign-off check, and the own checks below |
+| `make signoff` | release 1.1's flow to GDS and the release 1.2 ECO, both configurations' sign-off checks, and the own checks below on both layouts |
 | `make check-clocks` | insertion, skew outside the schedule and every offset, both modes |
 | `make check-hold-buffers`, `make check-topmetal2` | hold-buffer share, no TopMetal2 in the GDS |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
@@ -144,6 +172,11 @@ placed database.
 | `make power-breakdown` | power of a sign-off run by group, clock domain, unit and clock-tree structure (`runs/power1`); part of `make signoff` |
 | `make congestion` | routing usage maps per layer on the route stage's global routes (`runs/route3`) |
 | `make layer-rc`, `make layer-rc-check` | fit the flow's wire values to a sign-off extraction (writes `flow/layer_rc.tcl`) and compare estimate with extraction |
+| `make eco-bench`, `make eco-coverage`, `make eco-mutants` | release 1.2's bench, coverage and mutants on freshly patched copies of the RTL, bench and model |
+| `make eco-synth`, `make eco-compare`, `make eco-cones` | synthesis of the patched RTL, the registers whose next state differs from release 1.1's, and the cone patch |
+| `make eco-layout` | the release 1.2 ECO on release 1.1's final database, to GDS, in the work root `build/eco/layout` |
+| `make eco-views`, `make eco-signoff` | release 1.2's views, its configuration and its own checks; both are part of `make signoff` |
+| `make eco-paths`, `make eco-moved`, `make eco-picture`, `make eco-liberty` | for the run record after `make signoff`: timing of the changed endpoints on both layouts, nets whose wiring moved, the patch cells on the layout, and the two releases' Liberty views arc by arc |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -157,7 +190,8 @@ placed database.
 | `sdc/` | constraints for `func` and `scan_shift`, and the flow's copy with the test controls free |
 | `flow/` | ORFS settings and the stages from floorplan to GDS, with the skew schedule |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration, the specification's limits, feed points and pending list |
+| `signoff/` | sign-off configurations of both releases, the specification's limits, feed points and pending list |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, integration notes, design review |
-| `views/` | LEF, Liberty views and pin order from `make views`, as handed to chip integration |
+| `eco/` | release 1.2: RTL and bench patches, the register comparison, the cone patch and the ECO stage |
+| `views/` | LEF, Liberty views and pin order from `make views` (release 1.1), and from `make eco-views` in `views/eco/` (release 1.2), as handed to chip integration |
