@@ -405,6 +405,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0
      - 953,723
+   * - ``release3`` release checks of release 1.2 and 1.1 (``runs/release3``): SIGNOFF PASS for both with nothing open, record compared
+     - 3a11d59
+     - release
+     - +0.411
+     - 0
+     - +0.033 (fast, ``func``)
+     - none
+     - 0 markers (main rules)
+     - 953,723
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is
