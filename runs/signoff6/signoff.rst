@@ -28,9 +28,11 @@ The run ended with::
     ECO sign-off: 0 parts failed
     sign-off: 0 parts failed
 
-Release 1.1 reproduced every figure of ``runs/signoff5`` exactly (setup
-+0.495303 ns, hold +0.034699 ns, 64.577 mW), and ``--record`` left its rows
-of ``runs/signoff.csv`` unchanged. The ECO's rows were added by the same run.
+Release 1.1 came out as in ``runs/signoff5``. ``--record`` left its 14 rows
+of ``runs/signoff.csv`` unchanged (setup +0.495303 ns, hold +0.034699 ns,
+64.577 mW), and the clock check, the hold buffers (1,057 cells, 1.81%), scan
+shift and the four-state run gave the figures of that record. The ECO's rows
+were added by the same run.
 
 The command on release 1.1's configuration::
 
