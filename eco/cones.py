@@ -16,6 +16,7 @@ parser.add_argument("--changed", default="build/eco/flow/reports/changed_registe
 parser.add_argument("--patch", default="build/eco/flow/results/function_patch.tcl")
 parser.add_argument("--report", default="build/eco/flow/reports/function_patch.txt")
 parser.add_argument("--work", default="build/eco/cones")
+parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
 arguments = parser.parse_args()
 
 started = time.time()
@@ -33,7 +34,7 @@ def clone_of(name):
 
 
 def eco_name(name):
-    return "eco_" + re.sub(r"[^A-Za-z0-9_]", "_", name)
+    return arguments.prefix + re.sub(r"[^A-Za-z0-9_]", "_", name)
 
 
 # The routed database keeps the brackets of an instance name escaped. Port and pin names are plain.
@@ -119,7 +120,7 @@ try:
 
     def net_of(bit):
         if bit in ("0", "1"):
-            name = f"eco_constant_{bit}"
+            name = f"{arguments.prefix}constant_{bit}"
             sources_of[name] = ("constant", bit)
             return name
         name = eco_name(new.bit_name[bit])
@@ -313,7 +314,7 @@ try:
                 driver = patched.driver.get(bit)
                 if driver and driver[0] == "cell" and models[patched.cells[driver[1]]["type"]].kind == "logic":
                     pending.append(driver[1])
-    unloaded = {name for name in unloaded if not name.startswith("eco_")}
+    unloaded = {name for name in unloaded if not name.startswith(arguments.prefix)}
 except cut_model.ModelError as error:
     log(f"FAILED: {error}")
     sys.exit(2)

@@ -3,6 +3,7 @@ source flow/eco_edit.tcl
 set start [clock seconds]
 set base $::env(ECO_BASE)
 set patch $::env(ECO_PATCH)
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
 foreach file [list $base $patch] {
     if {![file exists $file]} { error "$file is missing" }
 }
@@ -23,7 +24,7 @@ set pins {}
 set endpoints {}
 
 proc eco_prefix {kind name} {
-    if {![string match eco_* $name]} { error "new $kind $name is not prefixed eco_" }
+    if {![string match $::prefix* $name]} { error "new $kind $name is not prefixed $::prefix" }
 }
 
 proc eco_cell {name master} {
@@ -150,7 +151,7 @@ dict for {name source} $sources {
         }
         constant {
             lassign [dict get {0 {sg13g2_tielo L_LO} 1 {sg13g2_tiehi L_HI}} $first] master output
-            set tie [odb::dbInst_create $block [$db findMaster $master] eco_tie_[incr tie_count]]
+            set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}tie_[incr tie_count]]
             set net [odb::dbNet_create $block $name]
             [$tie findITerm $output] connect $net
             lappend added $tie
@@ -449,7 +450,7 @@ global_route -end_incremental -congestion_report_file $reports/function_congesti
 set ::clock_tree_built 1
 read_sdc sdc/flow.sdc
 estimate_parasitics -global_routing
-set outputs [get_pins -quiet -of_objects [get_cells eco_*] -filter "direction == output"]
+set outputs [get_pins -quiet -of_objects [get_cells ${prefix}*] -filter "direction == output"]
 if {[llength $outputs]} {
     report_checks -path_delay max -through $outputs -scenes slow -group_path_count 10 -endpoint_path_count 1 \
         -fields {fanout capacitance slew} -digits 3 > $reports/function_setup.txt
