@@ -257,7 +257,9 @@ R13_SRC      := $(R13)/src
 R13_FLOW     := $(R13)/flow
 R13_RTL      := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(RTL))
 R13_STAMPS   := $(R13_FLOW)/stamps
-R13_PATCHES  := $(ECO_PATCHES) eco/rtl_1_3.patch $(wildcard eco/bench_1_3.patch)
+# R13_MENDS= leaves the RTL mends out, so that the release 1.3 bench runs on release 1.2's RTL.
+R13_MENDS    ?= eco/rtl_1_3.patch
+R13_PATCHES  := $(ECO_PATCHES) $(R13_MENDS) $(wildcard eco/bench_1_3.patch)
 R13_CONFIG   := signoff/logrunner_rwc_1_3.toml
 R13_ORFS_DIRS := RESULTS_DIR=$(CURDIR)/$(R13_FLOW)/results LOG_DIR=$(CURDIR)/$(R13_FLOW)/logs \
                  REPORTS_DIR=$(CURDIR)/$(R13_FLOW)/reports OBJECTS_DIR=$(CURDIR)/$(R13_FLOW)/objects
@@ -296,7 +298,7 @@ eco13-cones: eco13-compare
 	    --work $(R13)/cones 2>&1 | tee $(R13_FLOW)/logs/cones.log
 
 eco13-bench: eco13-sources
-	signoff run $(R13_CONFIG) --only lock,design,bench --out build/signoff/eco13_bench
+	signoff run $(R13_CONFIG) --only lock,design,bench --out build/signoff/eco13_bench$(if $(R13_MENDS),,_release12)
 
 eco13-coverage: eco13-sources
 	signoff run $(R13_CONFIG) --only coverage --out build/signoff/eco13_coverage

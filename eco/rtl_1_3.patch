@@ -1,5 +1,5 @@
---- a/rtl/rwc_apb_regs.v	2026-12-28 01:30:53.899604929 +0000
-+++ b/rtl/rwc_apb_regs.v	2026-12-28 01:31:07.684355040 +0000
+--- a/rtl/rwc_apb_regs.v
++++ b/rtl/rwc_apb_regs.v
 @@ -32,8 +32,10 @@
      localparam [31:0] BLOCK_ID        = 32'h52574301;
      localparam [8:0]  LATENCY_DEFAULT = 9'd100;
@@ -59,8 +59,8 @@
          else
              snapshot_request <= snapshot_request ^ snapshot_start;
      end
---- a/rtl/rwc_packer.v	2026-12-28 01:30:53.900012192 +0000
-+++ b/rtl/rwc_packer.v	2026-12-28 01:31:07.683933181 +0000
+--- a/rtl/rwc_packer.v
++++ b/rtl/rwc_packer.v
 @@ -365,10 +365,12 @@
      wire [5:0] remaining_after    = remaining - {4'd0, need};
      wire [4:0] residue_bits_after = word_full ? spill_bits : 5'd0;
@@ -76,8 +76,8 @@
      wire header_emit   = active & header_pending & ~abandon & ~clear & ~stall;
  
      // The next event starts in the cycle after the last word, so that the
---- a/rtl/rwc_window_reader.v	2026-12-28 01:30:53.900073897 +0000
-+++ b/rtl/rwc_window_reader.v	2026-12-28 01:30:54.156105567 +0000
+--- a/rtl/rwc_window_reader.v
++++ b/rtl/rwc_window_reader.v
 @@ -213,11 +213,17 @@
      wire previous_read = in_range & (last_distance != 11'd2047) & (last_distance == {1'b0, distance[9:0]} + 11'd1);
      wire allowed       = (step != 2'd2) | last_allowed;
