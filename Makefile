@@ -264,7 +264,7 @@ R13_CONFIG   := signoff/logrunner_rwc_1_3.toml
 R13_ORFS_DIRS := RESULTS_DIR=$(CURDIR)/$(R13_FLOW)/results LOG_DIR=$(CURDIR)/$(R13_FLOW)/logs \
                  REPORTS_DIR=$(CURDIR)/$(R13_FLOW)/reports OBJECTS_DIR=$(CURDIR)/$(R13_FLOW)/objects
 
-.PHONY: eco13-sources eco13-synth eco13-compare eco13-cones eco13-bench eco13-coverage eco13-mutants
+.PHONY: eco13-sources eco13-synth eco13-compare eco13-cones eco13-bench eco13-coverage eco13-mutants eco13-fourstate
 
 eco13-sources:
 	rm -rf $(R13_SRC).new
@@ -305,6 +305,9 @@ eco13-coverage: eco13-sources
 
 eco13-mutants: eco13-sources
 	signoff run $(R13_CONFIG) --only mutants -j 12 --out build/signoff/eco13_mutants
+
+eco13-fourstate: eco13-sources
+	bash scripts/fourstate_reset.sh $(CURDIR)/$(R13_SRC)/rtl
 
 # RELEASE 1.3 LAYOUT
 # The same steps as release 1.2's, in a work root of their own, on release 1.2's final database:
@@ -492,11 +495,12 @@ scan-shift:
 	bash scripts/scan_shift.sh $(NETLIST)
 
 # CONTINUOUS INTEGRATION
-# Bench, mutants and coverage of release 1.1 and of the release 1.2 patches, the four-state reset
-# run, the flow through placement with its floorplan and scan-chain check, and the early constraint
-# check on the placed database. Every check runs even after one has failed, and the last line
-# counts them.
-CI_CHECKS := bench mutants coverage eco-bench eco-mutants eco-coverage fourstate check-floorplan early
+# Bench, mutants and coverage of release 1.1 and of the release 1.2 and 1.3 patches, the four-state
+# reset run, the flow through placement with its floorplan and scan-chain check, and the early
+# constraint check on the placed database. Every check runs even after one has failed, and the last
+# line counts them.
+CI_CHECKS := bench mutants coverage eco-bench eco-mutants eco-coverage eco13-bench eco13-mutants eco13-coverage \
+             fourstate eco13-fourstate check-floorplan early
 
 ci:
 	@passed=0; failed=0; \
@@ -543,6 +547,28 @@ eco-signoff: eco-views
 	echo "ECO sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
 
+# Release 1.3 the same way, in its own work root and with its own configuration.
+R13_MAKE  = $(MAKE) --no-print-directory -C $(R13_ROOT) -f $(CURDIR)/Makefile -o $(RESULTS)/8_final.gds \
+            -o $(RESULTS)/5_place.odb SIGNOFF_CONFIG=$(R13_CONFIG)
+R13_SPEF := $(CURDIR)/build/signoff/logrunner_rwc_1_3/parasitics
+
+.PHONY: eco13-views eco13-signoff
+
+eco13-views: eco13-layout
+	$(R13_MAKE) views
+
+eco13-signoff: eco13-views
+	@mkdir -p build/signoff; failed=0; \
+	signoff run $(R13_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc_1_3 2>&1 | tee build/signoff/signoff_1_3.log \
+	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: release 1.3 signoff run"; }; \
+	export SPEF_SLOW=$(R13_SPEF)/slow_1p08V_125C.spef SPEF_FAST=$(R13_SPEF)/fast_1p32V_m40C.spef; \
+	export POWER_RUN=$(CURDIR)/build/signoff/logrunner_rwc_1_3; \
+	for check in $(ECO_OWN); do \
+	    $(R13_MAKE) $$check || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: release 1.3 $$check"; }; \
+	done; \
+	echo "release 1.3 sign-off: $$failed parts failed"; \
+	[ $$failed -eq 0 ]
+
 # Setup and hold of the paths that the patch changed, on release 1.1's layout and on the ECO's, each
 # with its own sign-off extraction, for the run record after make signoff.
 ECO_PATHS := $(ECO)/paths
@@ -579,7 +605,7 @@ eco-picture:
 
 signoff: final
 	@mkdir -p build/signoff; failed=0; \
-	$(MAKE) --no-print-directory eco-layout > build/signoff/eco_layout.log 2>&1 & eco_layout=$$!; \
+	{ $(MAKE) --no-print-directory eco-layout && $(MAKE) --no-print-directory eco13-layout; } > build/signoff/eco_layout.log 2>&1 & eco_layout=$$!; \
 	$(MAKE) --no-print-directory views || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: views"; }; \
 	signoff run $(SIGNOFF_CONFIG) -j 12 --record --out build/signoff/logrunner_rwc 2>&1 | tee build/signoff/signoff.log \
 	    || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: signoff run"; }; \
@@ -591,5 +617,6 @@ signoff: final
 	wait $$eco_layout || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: eco-layout (build/signoff/eco_layout.log)"; }; \
 	unset SPEF_SLOW SPEF_FAST; \
 	$(MAKE) --no-print-directory eco-signoff || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: eco-signoff"; }; \
+	$(MAKE) --no-print-directory eco13-signoff || { failed=$$((failed + 1)); echo "SIGN-OFF FAILED: eco13-signoff"; }; \
 	echo "sign-off: $$failed parts failed"; \
 	[ $$failed -eq 0 ]
