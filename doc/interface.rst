@@ -183,8 +183,9 @@ Each slot carries one candidate and a valid bit:
 
 The slot number is the sector number. The 16 sectors form a full ring, so
 sector 15 and sector 0 are adjacent. A candidate of a sector disabled in
-``SECTOR_MASK`` is treated as not valid from the crossing in which the mask
-is first applied.
+``SECTOR_MASK`` is treated as not valid. Each crossing is masked as it is
+written, with the mask that the core holds then, so one event can hold
+crossings masked with the old and with the new value.
 
 Crossings are numbered in the order they are written since the last core
 reset. The block holds the last 512 of them.
@@ -198,8 +199,9 @@ central crossing is C = N - L, where L is ``LATENCY``, and its window is
 C-1, C and C+1.
 
 The event's central BCID is (BCID(N) - L) modulo 3564, where BCID(N) is the
-``cand_bcid`` sampled with N. The block does not check that the incoming
-BCIDs count up.
+``cand_bcid`` sampled with N. With no crossing written since the core reset,
+BCID(N) is taken as 0. The block does not check that the incoming BCIDs
+count up.
 
 A window crossing X is held by the event when all of the following are true:
 
@@ -211,8 +213,9 @@ A window crossing X is held by the event when all of the following are true:
 - A record was free for X, or X already had one.
 
 Each crossing that is not held contributes no items and sets the event's
-truncation flag. In normal running (L between 2 and 500, no queue
-back-up) every crossing is held.
+truncation flag. Every crossing written after the last core reset is held
+when L is between 2 and 500, no other accept is waiting or being read when
+the accept arrives, and a record is free for each crossing.
 
 Repeats
 -------
@@ -266,8 +269,10 @@ Readout stream
 ``ro_valid`` and ``ro_data`` follow the usual valid/ready rule. A word moves
 at a ``clk_ro`` edge where both ``ro_valid`` and ``ro_ready`` are high. Once
 ``ro_valid`` is high, it stays high and ``ro_data`` stays unchanged until the
-word moves. ``ro_ready`` may be held low for any time. The block then stores
-up to 512 words, after which the event queue fills (see below).
+word moves. ``ro_ready`` may be held low for any time. The block then holds up to
+518 words (512 in the output FIFO, up to five in the readout port and one in
+the packer's output register), after which the event queue fills (see
+below). A readout reset empties all of them.
 
 While words are waiting and ``ro_ready`` is high, one word leaves in every
 ``clk_ro`` cycle. With full events queued back to back the headers leave at
@@ -277,9 +282,10 @@ most 16 crossings apart on average (the workload figure
 Queues and discarded accepts
 ----------------------------
 
-Up to 8 accepts wait for the window reader, and up to 32 events wait for the
-packer. An accept is discarded when 8 accepts are waiting at its arrival, or
-when 32 events are waiting as the window reader takes it. A discarded accept
+Up to 8 accepts wait for the window reader, and up to 33 events wait for the
+packer, 32 in the event queue and one that the packer has taken ahead. An
+accept is discarded when 8 accepts are waiting at its arrival, or when the
+event queue is full as the window reader takes it. A discarded accept
 produces no event and is counted in ``LOST``. Queued events are never
 changed by a discard. The receiver sees the loss as a gap in L1 IDs.
 
@@ -318,7 +324,9 @@ as late as its header leaves.
 
 The window reader needs a record for each held crossing. 64 records are
 shared by all queued events, and a crossing already used by a queued event
-shares its record. When none is free the crossing is not held.
+shares its record. A record serves at most 15 events. The next event that
+uses the crossing gets a new record, and from then on only the crossing's
+newest record is shared. When none is free the crossing is not held.
 
 Registers
 ---------
@@ -394,7 +402,8 @@ reset before its header was written, which is in ``DROPPED`` alone. An event
 dropped after its header counts in both ``EVENTS`` and ``DROPPED``. ``LATENCY`` and ``SECTOR_MASK`` are held on the
 register side and copied to the core after every write and after every
 reset. An accept sampled more than 2 us after the write's access phase uses
-the new values. Both values reach the core together. Two writes to the same
+the new ``LATENCY``, and a crossing written more than 2 us after it is
+masked with the new ``SECTOR_MASK``. Both values reach the core together. Two writes to the same
 register leave the second value, in the register and in the core.
 
 An access to an unlisted address, or a write to a read-only register, ends
@@ -425,24 +434,32 @@ cycles, so every domain sees every reset.
        was inside an event, it sends the rest of that event as filler words
        (0x00000000) and sets bit 31 in the next header. APB accesses to
        core-backed registers fail as above. The trigger pass-through keeps
-       running.
+       running. Crossings written after a core reset and before the
+       configuration copy lands are written with no sector masked, so
+       accepts after the landing whose windows reach back to them carry
+       candidates of disabled sectors.
    * - ``rst_ro_n``
      - Clears the readout port (``ro_valid`` low) and empties the output
-       FIFO on both sides. The packer abandons the event it has taken from
-       the queue, whether or not its header was written, frees its records,
-       counts it in ``DROPPED``, and starts the next queued event with its
-       header once the reset has ended. Queued events are kept.
+       FIFO on both sides. The packer abandons the event it is writing, if
+       any, whether or not its header was written, frees its records,
+       counts it in ``DROPPED``, and starts the next event with its header
+       once the reset has ended. The event taken ahead and the queued events
+       are kept. A readout reset clears a pending bit 31.
    * - ``rst_apb_n``
      - Sets the registers to their reset values. ``apb_pready``,
-       ``apb_pslverr`` and ``apb_prdata`` are low during the reset.
+       ``apb_pslverr`` and ``apb_prdata`` are low during the reset. Counter
+       copies keep coming from the core through it, so the first counter
+       read after it already returns a recent copy.
    * - ``rst_core_n`` or ``rst_apb_n``
      - When either ends, both configuration registers are copied to the core
-       again, within 2 us of the later release. Until that copy lands, the
-       core ignores accepts and counts them in ``IGNORED``.
+       again, within 2 us of the later release. From the start of a
+       register reset, and from the end of a core reset, until that copy
+       lands, the core ignores accepts and counts them in ``IGNORED``.
 
 No port takes a transfer while the logic behind it is in reset. Candidates,
 strobes and accepts sampled before the core's synchronized reset has ended
-are ignored, and an APB access made then is held off by ``apb_pready`` low.
+are ignored. An APB access during the register reset is held off by
+``apb_pready`` low.
 
 Test mode
 ---------
@@ -484,8 +501,9 @@ Where requests meet
        same cycle
      - the record stays, with one holder
    * - ``LATENCY`` or ``SECTOR_MASK`` write during traffic
-     - accepts use the old or the new pair, never a mix, and the new pair
-       within 2 us
+     - accepts use the old or the new ``LATENCY``, never a mix, and the new
+       one within 2 us; crossings written more than 2 us after a
+       ``SECTOR_MASK`` write are masked with the new value
    * - output FIFO full
      - the packer waits, nothing is lost
    * - output FIFO empty

@@ -125,6 +125,16 @@ last crossing read was another one. The new record's flags are then always
 computed against its true predecessor, and its flags-valid bit says that X-1
 was still in the buffer. When no record is free, X is not held.
 
+A hit on C-1, or on C when C+1 is in the window, is also read from the
+buffer for comparison in the lookup cycle, and that lookup waits for a cycle
+in which the buffer port is free. The write that overwrites X-1 can come
+between X-1's lookup and a later read, so without this read a miss on X
+after a hit on X-1 would find X-1 gone and leave X's flags invalid although
+the event holds both. With it, an event that holds X and X-1 always has the
+merger holding X-1 when X is read. The flags-valid bit is clear only when X-1
+had been overwritten before X's record was made, and then no event can hold
+both.
+
 The event (L1 ID, central BCID, three record numbers with their held bits,
 truncation flag) enters a 32-entry event queue in accept order. An accept
 taken while the event queue is full is discarded and counted.
@@ -203,8 +213,8 @@ the header leaves before any item:
 
    count = items(C-1) + items(C) - d(C) x flagged(C) + items(C+1) - d(C+1) x flagged(C+1)
 
-where d(X) is 1 when the record of X has valid flags and the event holds both
-X and X-1. The header is written to the output FIFO, followed by the items.
+where d(X) is 1 when the event holds both X and X-1. The packer also requires
+the flags-valid bit, which is always set in that case. The header is written to the output FIFO, followed by the items.
 Each item is the stored candidate with the crossing delta in bits 24 and 23.
 Items are read two at a time, one from each bank, and a repeat whose d(X) is
 1 is skipped.
@@ -218,7 +228,13 @@ crossings. A record is released once its last pair of items has been read.
 
 The packer takes the readout reset from a register of its own, one cycle
 after the FIFO's write side sees it. The FIFO is cleared first, and the
-packer then acts as if the reset had come a cycle later.
+packer then acts as if the reset had come a cycle later. An event of a
+header alone stays the packer's current one until the header has left the
+output register for the FIFO, since it can wait there behind a full FIFO.
+Any other event's header has reached the FIFO before its last item is
+packed. A readout reset therefore finds every event that the packer has
+taken either counted in ``EVENTS`` or current, and the current one is
+abandoned and counted in ``DROPPED``.
 
 Output FIFO and readout port
 ----------------------------
@@ -309,7 +325,7 @@ synchronizers are bypassed. The resets of the other domains that share
 state are brought in through two-stage synchronizers and act as synchronous
 clears: the readout reset in ``clk_core`` (FIFO write side, packer), the core
 reset in ``clk_ro`` (FIFO read side, readout port) and in ``clk_apb``
-(register access, configuration handshake), and the register reset in
+(register access, configuration and counter handshakes), and the register reset in
 ``clk_core`` (configuration copy and handshake). A synchronous clear keeps
 every flop of the running domain in step, which an asynchronous assertion
 brought across a clock boundary would not.
@@ -325,9 +341,11 @@ Configuration and counters
 the end of either the core or the register reset, starts a transfer of both
 values together to the core. The core ignores and counts accepts from its
 reset until the first transfer after it has landed, so accepts never use a
-configuration that differs from what the registers read back. The six
+``LATENCY`` that differs from what the register reads back. The six
 counters live in the core and are copied to the register side by a second
-handshake that runs all the time.
+handshake that runs all the time. Only the core reset clears it, on both
+sides, so copies keep landing through a register reset and the first read
+after it returns a recent copy.
 
 Memories
 --------
