@@ -515,3 +515,84 @@ own runs added the last rows.
        whose ``build/flow`` holds only the ECO's files.
      - ``make signoff`` judges both configurations in one run
        (``runs/signoff6``)
+
+Review of the release 1.3 mends
+-------------------------------
+
+Directed runs at the ports of release 1.2 found three departures from the
+interface. Each mend in ``eco/rtl_1_3.patch`` was reviewed the same way
+before the layout change, and each case has a bench phase that fails on
+release 1.2's RTL and passes on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - MR1
+     - ``LATENCY`` 508 with the packer draining slowly. A2's window is c,
+       c+1, c+2, and c and c+1 are found through the records of an earlier
+       event. c+2 misses and the reader reads c+1 again for the
+       comparison, but c+1 has been overwritten since its lookup. c+2's
+       record gets no valid flags, and the header counts 30 items where 25
+       are due: five repeats of c+1 are sent although the event holds
+       both crossings. Reached from a ``LATENCY`` of about 495 when the
+       read waits behind earlier accepts.
+     - high
+     - A hit on a crossing that another window crossing follows is read
+       for comparison in the lookup cycle, and the lookup waits for a free
+       buffer port. The merger then holds X-1 whenever the event holds it.
+     - last phase of ``test=overwrite,seed=6`` under
+       ``signoff/logrunner_rwc_1_3.toml``: fails on release 1.2's RTL (6
+       repeats kept), passes on release 1.3's (``runs/mends_eco/bench.rst``)
+   * - MR2
+     - The lookup of a hit now waits for a cycle without a buffer write.
+       When the write of the waiting cycle overwrites the crossing, it is
+       found one cycle later and is not held, where release 1.2 held it.
+     - low
+     - Accepted. The crossing's data is gone before any read could bring
+       it to the merger, so holding it would send the next crossing's
+       repeats whenever that crossing misses. The held rule is judged at
+       the lookup, which now falls in a cycle with a free port, so the
+       interface stands as written.
+     - the read deadlines of the interface, which every bench run holds
+       each event to (``runs/mends_eco/bench.rst``)
+   * - MR3
+     - ``LATENCY`` 1, every event a header alone, ``ro_ready`` low until
+       the store is full, then a readout reset. The event whose header
+       waits in the packer's output register has already ended, so the
+       reset clears the header and the event is in no counter: 599 of 600
+       accepts are accounted for.
+     - medium
+     - A header-only event stays the packer's current event until its
+       header has left the output register, so the readout reset
+       abandons it and counts it in ``DROPPED``.
+     - last phase of ``test=reset_words,seed=8``: fails on release 1.2's
+       RTL (599 of 600 accepts counted), passes on release 1.3's
+       (``runs/mends_eco/bench.rst``)
+   * - MR4
+     - ``rst_apb_n`` low for 2.5 us in traffic, then ``ACCEPTS`` read back
+       to back. The first two reads return the count from before the
+       reset, 2.7 us old, because the register reset clears the register
+       side of the counter handshake and holds the core side.
+     - medium
+     - The counter handshake is cleared by the core reset alone, on both
+       sides, so copies keep landing through a register reset.
+     - last phase of ``test=resets,seed=7``: fails on release 1.2's RTL
+       (first read 33, 35 due), passes on release 1.3's
+       (``runs/mends_eco/bench.rst``)
+   * - MR5
+     - The counter handshake's ``clk_apb`` flops (``snapshot_seen`` and the
+       request synchronizer) no longer take the register reset. After power
+       is applied they are unknown until a reset clears them.
+     - low
+     - The core reset, seen on ``clk_apb``, clears ``snapshot_seen`` and the
+       copy, and the synchronizer takes the core's cleared request within
+       three cycles. The block needs a core reset after power is applied in
+       any case, and the 200 ns minimum covers four ``clk_apb`` cycles.
+     - ``make eco13-fourstate`` (four-state reset run on release 1.3's RTL:
+       no unknown control output) and ``test=resets``
