@@ -520,9 +520,9 @@ Review of the release 1.3 mends
 -------------------------------
 
 Directed runs at the ports of release 1.2 found three departures from the
-interface. Each mend in ``eco/rtl_1_3.patch`` was reviewed the same way
-before the layout change, and each case has a bench phase that fails on
-release 1.2's RTL and passes on release 1.3's.
+interface (MR1, MR3, MR4). Each is mended in ``eco/rtl_1_3.patch`` and has
+a bench phase that fails on release 1.2's RTL and passes on release 1.3's.
+MR2 and MR5 are what the mends change beyond the cases.
 
 .. list-table::
    :header-rows: 1
