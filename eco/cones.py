@@ -98,9 +98,22 @@ try:
     base = cut_model.Netlist("base", designs["base"], models)
     new = cut_model.Netlist("new", designs["new"], models)
     cut_model.match_registers(base, new)
+    # The routed database keeps the register names of the synthesis it was built from, and where an
+    # ECO came between them the base synthesis can name a register otherwise. A routed register is
+    # matched by its instance name without the flop suffix, else by its output net, never by an
+    # automatic name.
     routed = cut_model.Netlist("routed", designs["routed"], models, clone_of)
-    routed.set_register_keys(base.key_of)
-    missing = sorted(set(base.registers.values()) - set(routed.flops))
+    known_keys = set(base.key_of.values())
+    key_by_instance = {base.flops[name][0]: key for name, key in base.key_of.items() if base.flops[name][0]}
+    key_by_net = {base.flops[name][1]: key for name, key in base.key_of.items() if base.flops[name][1]}
+    routed_keys = {}
+    for name, names in routed.flops.items():
+        if names[0] in key_by_instance:
+            routed_keys[name] = key_by_instance[names[0]]
+        elif names[1] in key_by_net:
+            routed_keys[name] = key_by_net[names[1]]
+    routed.set_register_keys(routed_keys)
+    missing = sorted(known_keys - set(routed.registers))
     if missing:
         raise cut_model.ModelError(f"registers missing in {arguments.routed}: {', '.join(missing[:5])}")
     log(f"read {arguments.new} ({len(new.cells)} cells) and {arguments.routed} ({len(routed.cells)} cells)")
@@ -138,7 +151,7 @@ try:
         cell = new.cells[cell_name]
         model = models[cell["type"]]
         if model.kind == "state":
-            instance = base.registers[new.key_of[cell_name]] if cell_name in new.key_of else cell_name
+            instance = routed.registers[new.key_of[cell_name]] if cell_name in new.key_of else cell_name
             sources_of[name] = ("driver", instance, new.pin_label(cell_name, pin, index), bit)
             return name
         if not model.inputs:
@@ -174,7 +187,7 @@ try:
         if kind == "register":
             if pin not in ("D", "RESET_B"):
                 raise cut_model.ModelError(f"{name}: only data and reset pins can move")
-            instances = [base.registers[item]]
+            instances = [routed.registers[item]]
         elif kind == "clock_gate":
             if pin != "GATE":
                 raise cut_model.ModelError(f"{name}: only the enable of a clock gate can move")
@@ -270,7 +283,7 @@ try:
         else:
             raise cut_model.ModelError(f"unknown command {command[0]}")
     patched = cut_model.Netlist("routed with the patch", design, models, clone_of)
-    patched.set_register_keys(base.key_of)
+    patched.set_register_keys(routed.key_of)
 
     def functional(name, cell, pin):
         if name.startswith("output scan_out"):
