@@ -550,17 +550,26 @@ MR2 and MR5 are what the mends change beyond the cases.
        ``signoff/logrunner_rwc_1_3.toml``: fails on release 1.2's RTL (6
        repeats kept), passes on release 1.3's (``runs/mends_eco/bench.rst``)
    * - MR2
-     - The lookup of a hit now waits for a cycle without a buffer write.
-       When the write of the waiting cycle overwrites the crossing, it is
-       found one cycle later and is not held, where release 1.2 held it.
+     - The lookup of C-1, and of C when C+1 is in the window, now waits
+       for a cycle without a buffer write. When the write of the waiting
+       cycle overwrites the crossing, it is found one cycle later and is
+       not held, where release 1.2 held it. The lookup of C+1 does not
+       wait, so a crossing found in the cycle of the write that overwrites
+       it is held as C+1 but not as C-1 or C. The wait also delays misses,
+       so at the extreme rate of one header-only event every 3.3 crossings
+       at ``LATENCY`` 1 a scratch run counted 725 accepts in ``LOST`` of
+       2,940, against 655 on release 1.2.
      - low
      - Accepted. The crossing's data is gone before any read could bring
        it to the merger, so holding it would send the next crossing's
-       repeats whenever that crossing misses. The held rule is judged at
-       the lookup, which now falls in a cycle with a free port, so the
-       interface stands as written.
+       repeats whenever that crossing misses. The held rule is judged when
+       the crossing is found, and the interface's table of meeting
+       requests gives both outcomes. Letting misses skip the wait would
+       remove the extra discards; it is not in release 1.3.
      - the read deadlines of the interface, which every bench run holds
-       each event to (``runs/mends_eco/bench.rst``)
+       each event to (``runs/mends_eco/bench.rst``); a scratch bench of
+       about 300 runs at ``LATENCY`` 0 to 507 and 8 and 16 lanes, in which
+       no accept with none ahead was read later than 16 crossings
    * - MR3
      - ``LATENCY`` 1, every event a header alone, ``ro_ready`` low until
        the store is full, then a readout reset. The event whose header
@@ -596,3 +605,19 @@ MR2 and MR5 are what the mends change beyond the cases.
        any case, and the 200 ns minimum covers four ``clk_apb`` cycles.
      - ``make eco13-fourstate`` (four-state reset run on release 1.3's RTL:
        no unknown control output) and ``test=resets``
+   * - MR6
+     - A core reset while a counter copy is on its way to ``clk_apb``. The
+       reset clears the toggles at once, the hold register loads the
+       cleared counters about 6 ns before the ``clk_apb`` edge that takes
+       the copy, and the core reset reaches ``clk_apb`` only at that edge.
+       The copy can then hold a mix of the old and the cleared count, and a
+       read in the next access returns it without ``apb_pslverr``. Release
+       1.2 behaves the same; the release 1.3 mend does not change it.
+     - low
+     - None yet. Holding ``counter_hold`` while the core is in reset (a
+       flop cleared by the core reset and set in the first cycle after it,
+       in the enable of the hold gate) would close it. The value is wrong
+       for at most one read, in the two ``clk_apb`` cycles before the copy
+       is cleared.
+     - a scratch bench of the register block with the core reset placed
+       in the copy's last ``clk_apb`` cycle; no bench run of the project

@@ -483,6 +483,10 @@ Where requests meet
      - the crossing is not yet the accept's newest
    * - buffer write and window read of the same entry
      - the write comes first; the old crossing is no longer held
+   * - buffer write and the lookup that finds the overwritten crossing's
+       record, in the same cycle
+     - as C-1, or as C with C+1 in the window, the lookup waits for the
+       next cycle and the crossing is not held; as C+1 it is held
    * - accept and a full queue
      - the accept is discarded and counted, queued events are unchanged
    * - accept and a full queue whose head the window reader takes in the
