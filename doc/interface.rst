@@ -420,7 +420,8 @@ synchronizer in its own domain. Each reset is also brought to the other
 domains that share state with it, through a two-stage synchronizer there,
 and acts there as a synchronous clear. Every reset must be held low for at
 least 200 ns with all three clocks running. This covers four ``clk_apb``
-cycles, so every domain sees every reset.
+cycles, so every domain sees every reset. After power is applied, each of
+the three resets must be asserted once before the block is used.
 
 .. list-table::
    :header-rows: 1
