@@ -778,3 +778,51 @@ cones of the changed registers from that netlist into release 1.1's final
 database. ``signoff/logrunner_rwc_eco.toml`` judges the result with the same
 limits, against the new synthesis and with release 1.1's database as its
 frozen start.
+
+Release 1.3 carries three mends of release 1.2, made as an ECO on release
+1.2's final database in the same way (``eco/rtl_1_3.patch``, findings MR1,
+MR3 and MR4 of the design review):
+
+- The window reader reads a crossing found through a hit for comparison in
+  the lookup cycle when another window crossing follows it, and that lookup
+  waits for a free buffer port (section "Window reader").
+- The packer keeps an event of a header alone current until the header has
+  left the output register (section "Packer").
+- The counter handshake is cleared by the core reset only (section
+  "Configuration and counters").
+
+The comparison of release 1.2's synthesis with release 1.3's finds 382
+changed endpoints. The lookup enable reaches every record's count, so the
+record table's counts and used bits make up 320 of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers and gates
+     - count
+   * - record table
+     - ``count`` and ``used_bit`` of the 64 entries, ``tag_copy``
+     - 329
+   * - window reader
+     - ``state``, ``step``, ``held``, ``records`` (event fields),
+       ``flags_valid``, ``last_distance``
+     - 34
+   * - latency buffer
+     - ``macro_addr``, ``macro_enable``, ``access_valid``, ``access_tag``
+     - 12
+   * - APB registers
+     - ``snapshot_request``, ``snapshot_seen``, the request synchronizer,
+       the hold gate's enable
+     - 6
+   * - packer
+     - ``active``
+     - 1
+   * - total
+     -
+     - 382
+
+``make eco13-sources`` applies release 1.2's patches and then release 1.3's
+to copies in ``build/eco_1_3/src``, and ``signoff/logrunner_rwc_1_3.toml``
+judges the result with the same limits and release 1.2's database as its
+frozen start. New cells and nets take the prefix ``eco13_``.
