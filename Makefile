@@ -340,7 +340,7 @@ $(R13_LAYOUT_STAMPS)/final.sha1: $(R13_LAYOUT_STAMPS)/eco.sha1 FORCE
 
 $(R13_RESULTS)/7_route.odb: $(R13_LAYOUT_STAMPS)/function.sha1
 	$(MAKE) --no-print-directory eco13-root
-	cd $(R13_ROOT) && ECO_BASE=$(CURDIR)/$(ECO_RESULTS)/8_final.odb ECO_PATCH=$(CURDIR)/$(R13_PATCH) ECO_PREFIX=eco13_ \
+	cd $(R13_ROOT) && ECO_BASE=$(CURDIR)/$(ECO_RESULTS)/8_final.odb ECO_PATCH=$(CURDIR)/$(R13_PATCH) ECO_PREFIX=eco13_ ECO_ROUTER_AFTER_EDITS=1 \
 	    $(OPENROAD) eco/function.tcl 2>&1 | tee $(ECO_LOGS)/function.log
 
 $(R13_RESULTS)/7_3_eco.odb: $(R13_LAYOUT_STAMPS)/eco.sha1 | $(R13_RESULTS)/7_route.odb

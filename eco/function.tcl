@@ -4,6 +4,7 @@ set start [clock seconds]
 set base $::env(ECO_BASE)
 set patch $::env(ECO_PATCH)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco_"}]
+set router_after_edits [expr {[info exists ::env(ECO_ROUTER_AFTER_EDITS)] && $::env(ECO_ROUTER_AFTER_EDITS)}]
 foreach file [list $base $patch] {
     if {![file exists $file]} { error "$file is missing" }
 }
@@ -119,7 +120,7 @@ proc distance {a b} {
 # EDITS
 remove_fillers
 set placed [eco_snapshot]
-global_route -start_incremental
+if {!$router_after_edits} { global_route -start_incremental }
 set report [open $reports/function.txt w]
 puts $report [format "patch     %s: %d cells, %d nets, %d sources, %d endpoints" $patch \
     [dict size $cells] [dict size $nets] [dict size $sources] [llength $endpoints]]
@@ -432,6 +433,23 @@ foreach flop $new_flops {
 }
 
 if {![llength $new_flops]} { puts $report "flops     no new flop" }
+
+# Release 1.2 was routed with the global router following every edit. On release 1.3's patch,
+# whose sweep removes the old count logic of all 64 records, the router then stopped with
+# signal 11 at the end of its incremental route (updateDirtyRoutes). With ECO_ROUTER_AFTER_EDITS it starts once the new
+# cells stand at their first positions, and every net whose pins changed is connected again, so
+# that it counts as changed.
+if {$router_after_edits} {
+    global_route -start_incremental
+    foreach name [concat [dict keys $touched] [dict keys $nets]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 eco_legalize $placed
 check_placement -verbose
