@@ -522,7 +522,8 @@ Review of the release 1.3 mends
 Directed runs at the ports of release 1.2 found three departures from the
 interface (MR1, MR3, MR4). Each is mended in ``eco/rtl_1_3.patch`` and has
 a bench phase that fails on release 1.2's RTL and passes on release 1.3's.
-MR2 and MR5 are what the mends change beyond the cases.
+MR2, MR5 and MR7 are what the mends change beyond the cases, and MR6 was
+found while they were reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -621,3 +622,16 @@ MR2 and MR5 are what the mends change beyond the cases.
        is cleared.
      - a scratch bench of the register block with the core reset placed
        in the copy's last ``clk_apb`` cycle; no bench run of the project
+   * - MR7
+     - The lookup enable of MR1's mend reaches the count of every record,
+       so the ECO copies the record table's whole count logic: 382
+       endpoints and 3,579 cells, against 78 and 774 for release 1.2. On
+       the global routes of the function route, before any repair, the
+       copied cones read -3.776 ns of setup from the table's hit vector to
+       the reader's ``records``, with single-drive gates on loads up to
+       0.216 pF.
+     - high
+     - Open. The frozen repair passes come next in the chain. If they
+       cannot close it, release 1.3 is laid out by a new run from the
+       frozen outline instead of an ECO.
+     - ``runs/mends_eco/layout.rst``

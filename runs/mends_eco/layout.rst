@@ -1,0 +1,98 @@
+Release 1.3 layout: the cone patch on release 1.2's database
+=============================================================
+
+Release 1.3's mends are copied into release 1.2's final database by the same
+steps as release 1.2's: the fan-in cones of the changed endpoints from the
+new synthesis, the dead gates swept, the clock ECO and the repair passes on
+fresh extractions, then the final stage. This record covers the runs of this
+chain so far. The chain has not reached its final stage, so there is no
+sign-off run of release 1.3 yet.
+
+Patch
+-----
+
+``make eco13-cones`` on release 1.2's synthesis, release 1.3's and release
+1.2's ``8_final.v`` (commit 366442f)::
+
+    changed endpoints: 382 (clock_gate 1, register 381)
+    endpoint pins in the routed database: 385
+    new cells: 3579
+    new cell area: 28518.1 um2 (typical Liberty)
+    existing nets used: 686 (constant 1, driver 685)
+
+The window reader's lookup enable now waits for a free buffer port, and it
+reaches the count of every record, so most of the patch is the record
+table's count logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - cone cells
+   * - ``u_record_table`` ``count`` (256) and ``used_bit`` (64)
+     - 2,446 and 1,021
+   * - ``u_record_table.tag_copy`` (9)
+     - 360
+   * - window reader (``state``, ``step``, ``held``, ``records``,
+       ``flags_valid``, ``last_distance``, 34)
+     - 1,440
+   * - latency buffer address, enable and tag (12)
+     - 648
+   * - packer ``active``, APB handshake (3), reset pins of the handshake
+       flops (4)
+     - 67
+
+Cells shared by several groups count in each, so the column adds up to more
+than 3,579. Before this, ``eco/cones.py`` matched routed registers to the
+base synthesis by instance name, which fails on a database built from an
+earlier synthesis: release 1.2's synthesis gives registers such as the
+window reader's ``records`` names of their own, where release 1.2's
+database keeps release 1.1's automatic ones. It now
+matches by the instance name without the flop suffix, else by output net;
+the release 1.2 patch comes out byte for byte the same.
+
+Function route
+--------------
+
+The first run (``make eco13-layout`` at commit 047df5e) placed the 3,579
+cells (largest legalization move 129.6 um) and then stopped in the global
+router::
+
+    Signal 11 received
+     2# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
+     3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+Release 1.2's order starts the incremental global route before the edits,
+so the router follows every connection change and every net that the sweep
+destroys. We did not find which net it tripped on. With
+``ECO_ROUTER_AFTER_EDITS`` (commit d2f43bb) the router starts once the new
+cells stand at their first positions, after the sweep, and every net whose
+pins changed is connected again so that it counts as changed. That run
+passed the global route. It was started by hand from a copy of the script
+with the same commands, ahead of the commit.
+
+The estimate on its global routes, before any repair, shows what the
+repair passes face. The copied cones come from the synthesis netlist,
+unsized and unbuffered::
+
+    Startpoint: u_record_table.hit_vector[63]$_DFF_PN0_
+    Endpoint: _47331_ (rising edge-triggered flip-flop clocked by clk_core)
+         2    0.167    2.110    1.699    9.743 ^ eco13__23551_/Y (sg13g2_nor2_1)
+                                       -3.776   slack (VIOLATED)
+
+The worst paths run from the table's registered hit vector through 18
+copied gates to the reader's ``records`` registers, with single-drive
+gates on loads up to 0.216 pF and slews up to 2.1 ns. Hold on the same
+estimate was +0.226 ns. Release 1.2's patch started from -0.611 ns on the
+clock ECO's extraction, which its first repair pass mended (design review
+ER6).
+
+The detailed route of the changes opened with 9,236 markers in its first
+iteration, against 2,665 for release 1.2's patch.
+
+Not run
+-------
+
+The clock ECO, the two repair passes, the final stage, the views and the
+sign-off run of release 1.3. Whether the repair passes can mend -3.776 ns
+on the copied cones is therefore open.
