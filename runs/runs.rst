@@ -414,6 +414,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 markers (main rules)
      - 953,723
+   * - release 1.3 function route, first run (``runs/mends_eco/layout.rst``): cone patch of 3,579 cells on release 1.2's database; stopped with signal 11 in the global router at the end of its incremental route
+     - 047df5e
+     - function route (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.3 function route, router started after the edits (``runs/mends_eco/layout.rst``): 3,580 cells added, 2,000 removed, 4,966 nets routed again; setup and hold are the global-route estimate before any repair; clock ECO, repairs, final stage and sign-off not run
+     - d2f43bb
+     - function route
+     - -3.776 (estimate)
+     - not measured
+     - +0.226 (estimate)
+     - none reported
+     - 0 markers (9236 4129 4058 486 163 37 37 0)
+     - not measured
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

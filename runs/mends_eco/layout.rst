@@ -87,8 +87,18 @@ estimate was +0.226 ns. Release 1.2's patch started from -0.611 ns on the
 clock ECO's extraction, which its first repair pass mended (design review
 ER6).
 
-The detailed route of the changes opened with 9,236 markers in its first
-iteration, against 2,665 for release 1.2's patch.
+The function stage then finished clean::
+
+    added     3580 cells: sg13g2_tiehi 1, sg13g2_inv_1 735, ...
+    removed   2000 cells
+    nets      4966 routed again, 3579 of them new
+    route     markers by iteration: 9236 4129 4058 486 163 37 37 0
+    antennas  markers by iteration of the diode routes: 7 1 0, 47 diodes in the design
+    markers   0 after the last route
+
+Release 1.2's patch, for comparison, added 774 cells, removed 555, routed
+1,301 nets again and its route went 2665 724 730 7 0. The function route
+took 72 minutes here, against about 40 for release 1.2's.
 
 Not run
 -------

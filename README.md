@@ -49,7 +49,11 @@ The interface and the plan describe release 1.3. Its layout is an ECO on
 release 1.2's final database with its own configuration,
 `signoff/logrunner_rwc_1_3.toml` (`make eco13-layout`, then
 `make eco13-signoff`). That chain has not yet run to its end, so release 1.2
-stays the hand-off, and its `[frozen]` exceptions are still empty.
+stays the hand-off, and its `[frozen]` exceptions are still empty. Its cone
+patch is 3,579 cells, because the waiting lookup reaches the count of every
+record, and its function route has been run; the clock ECO, the repair
+passes, the final stage and the sign-off have not (`runs/mends_eco/layout.rst`,
+design review MR7).
 
 Release 1.1 (commit 6d8fa12, layout of the flow of commit d33e237,
 `runs/signoff5`, release check `runs/release2`) keeps its views in
