@@ -247,24 +247,18 @@ $(ECO_RESULTS)/8_final.gds: $(ECO_LAYOUT_STAMPS)/final.sha1 | $(ECO_RESULTS)/7_3
 	$(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile -B -o $(STAMPS)/final.sha1 -o $(RESULTS)/7_3_eco.odb \
 	    $(RESULTS)/8_final.gds
 
-# RELEASE 1.3 ECO
-# Release 1.3 mends three faults of release 1.2 on release 1.2's final database. Its sources are
-# release 1.2's with the patches of eco/rtl_1_3.patch and eco/bench_1_3.patch on top, under
-# build/eco_1_3/src, and its cones are found between release 1.2's synthesis and its own. The new
-# cells and nets take the prefix eco13_, so that they never meet release 1.2's eco_ names.
+# RELEASE 1.3
+# Release 1.3 mends three faults of release 1.2. Its sources are release 1.2's with the patches of
+# eco/rtl_1_3.patch and eco/bench_1_3.patch on top, under build/eco_1_3/src.
 R13          := build/eco_1_3
 R13_SRC      := $(R13)/src
-R13_FLOW     := $(R13)/flow
 R13_RTL      := $(patsubst rtl/%,$(R13_SRC)/rtl/%,$(RTL))
-R13_STAMPS   := $(R13_FLOW)/stamps
 # R13_MENDS= leaves the RTL mends out, so that the release 1.3 bench runs on release 1.2's RTL.
 R13_MENDS    ?= eco/rtl_1_3.patch
 R13_PATCHES  := $(ECO_PATCHES) $(R13_MENDS) $(wildcard eco/bench_1_3.patch)
 R13_CONFIG   := signoff/logrunner_rwc_1_3.toml
-R13_ORFS_DIRS := RESULTS_DIR=$(CURDIR)/$(R13_FLOW)/results LOG_DIR=$(CURDIR)/$(R13_FLOW)/logs \
-                 REPORTS_DIR=$(CURDIR)/$(R13_FLOW)/reports OBJECTS_DIR=$(CURDIR)/$(R13_FLOW)/objects
 
-.PHONY: eco13-sources eco13-synth eco13-compare eco13-cones eco13-bench eco13-coverage eco13-mutants eco13-fourstate
+.PHONY: eco13-sources eco13-bench eco13-coverage eco13-mutants eco13-fourstate
 
 eco13-sources:
 	rm -rf $(R13_SRC).new
@@ -273,29 +267,6 @@ eco13-sources:
 	for patch in $(R13_PATCHES); do patch -s -p1 -d $(R13_SRC).new < $$patch || exit 1; done
 	rm -rf $(R13_SRC)
 	mv $(R13_SRC).new $(R13_SRC)
-
-$(R13_STAMPS)/synth.sha1: eco13-sources
-	@mkdir -p $(R13_STAMPS)
-	$(call stamp,$@,$(R13_RTL) flow/config.mk)
-
-eco13-synth: $(R13_FLOW)/results/1_synth.v
-
-$(R13_FLOW)/results/1_synth.v: $(R13_STAMPS)/synth.sha1
-	@mkdir -p $(R13_FLOW)/results $(R13_FLOW)/logs $(R13_FLOW)/reports
-	rm -f $(R13_FLOW)/results/1_*
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk NUM_CORES=8 $(R13_ORFS_DIRS) \
-	    VERILOG_FILES="$(R13_RTL)" synth 2>&1 | tee $(R13_FLOW)/logs/synth.log
-	cp $(R13_FLOW)/results/1_2_yosys.v $@
-
-eco13-compare: eco13-synth eco-synth
-	python3 -B eco/compare_registers.py --base $(ECO_FLOW)/results/1_synth.v --new $(R13_FLOW)/results/1_synth.v \
-	    --report $(R13_FLOW)/reports/changed_registers.txt 2>&1 | tee $(R13_FLOW)/logs/compare_registers.log
-
-eco13-cones: eco13-compare
-	python3 -B eco/cones.py --prefix eco13_ --base $(ECO_FLOW)/results/1_synth.v --new $(R13_FLOW)/results/1_synth.v \
-	    --routed $(ECO_RESULTS)/8_final.v --changed $(R13_FLOW)/reports/changed_registers.txt \
-	    --patch $(R13_FLOW)/results/function_patch.tcl --report $(R13_FLOW)/reports/function_patch.txt \
-	    --work $(R13)/cones 2>&1 | tee $(R13_FLOW)/logs/cones.log
 
 eco13-bench: eco13-sources
 	signoff run $(R13_CONFIG) --only lock,design,bench --out build/signoff/eco13_bench$(if $(R13_MENDS),,_release12)
@@ -310,54 +281,27 @@ eco13-fourstate: eco13-sources
 	bash scripts/fourstate_reset.sh $(CURDIR)/$(R13_SRC)/rtl
 
 # RELEASE 1.3 LAYOUT
-# The same steps as release 1.2's, in a work root of their own, on release 1.2's final database:
-# eco/function.tcl copies the changed cones, then the frozen clock ECO, repair passes and final
-# stage act on its result.
-R13_ROOT     := $(R13)/layout
+# The frozen flow, synthesis to GDS, on release 1.3's RTL inside the frozen outline, floorplan and
+# pin order. It runs in a work root of its own, whose rtl is a copy of the patched RTL and whose
+# flow, sdc, scripts, signoff, eco, tests and design.json are links to the checkout's, so the flow's
+# own extractions read the base configuration there. build/eco_1_3 in the work root leads back to
+# the release folder, so that release 1.3's configuration finds its files from there too. The
+# stages redo on a change of content, as in the checkout.
+R13_ROOT     := $(R13)/full
 R13_RESULTS  := $(R13_ROOT)/build/flow/results
-R13_PATCH    := $(R13_FLOW)/results/function_patch.tcl
-R13_LAYOUT_STAMPS := $(R13_FLOW)/stamps/layout
-r13_extract   = signoff run $(R13_CONFIG) --only parasitics -j 4 -D layout=$(1) --out $(R13_ROOT)/build/signoff/$(2)
 
 .PHONY: eco13-layout eco13-root
-eco13-layout: $(R13_RESULTS)/8_final.gds
-
-eco13-root:
-	mkdir -p $(addprefix $(R13_ROOT)/build/flow/,results reports logs objects) $(R13_ROOT)/build/signoff
-	for link in flow sdc scripts signoff eco; do ln -sfn $(CURDIR)/$$link $(R13_ROOT)/$$link; done
-	ln -sfn $(CURDIR)/$(R13_SRC)/rtl $(R13_ROOT)/rtl
-	ln -sfn $(CURDIR)/tests $(R13_ROOT)/tests
+eco13-root: eco13-sources
+	mkdir -p $(R13_ROOT)/build
+	for link in flow sdc scripts signoff eco tests design.json; do ln -sfn $(CURDIR)/$$link $(R13_ROOT)/$$link; done
 	ln -sfn ../.. $(R13_ROOT)/build/eco_1_3
-	cp $(RESULTS)/pin_order.tcl $(R13_RESULTS)/
+	rm -rf $(R13_ROOT)/rtl.new
+	cp -r $(R13_SRC)/rtl $(R13_ROOT)/rtl.new
+	rm -rf $(R13_ROOT)/rtl
+	mv $(R13_ROOT)/rtl.new $(R13_ROOT)/rtl
 
-$(R13_LAYOUT_STAMPS)/function.sha1: eco-layout eco13-cones FORCE
-	@mkdir -p $(R13_LAYOUT_STAMPS)
-	$(call stamp,$@,$(ECO_LAYOUT_STAMPS)/final.sha1 $(R13_STAMPS)/synth.sha1 $(R13_PATCH) eco/function.tcl flow/load.tcl flow/layer_rc.tcl flow/eco_edit.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
-$(R13_LAYOUT_STAMPS)/eco.sha1: $(R13_LAYOUT_STAMPS)/function.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_edit.tcl flow/clock_eco.tcl flow/clock_pads.tcl flow/clock_arrival.tcl flow/skew_schedule.tsv scripts/check_clocks.tcl sdc/flow.sdc sdc/func.sdc sdc/scan_shift.sdc sdc/common.sdc)
-$(R13_LAYOUT_STAMPS)/final.sha1: $(R13_LAYOUT_STAMPS)/eco.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/final.tcl flow/picture_final.tcl)
-
-$(R13_RESULTS)/7_route.odb: $(R13_LAYOUT_STAMPS)/function.sha1
-	$(MAKE) --no-print-directory eco13-root
-	cd $(R13_ROOT) && ECO_BASE=$(CURDIR)/$(ECO_RESULTS)/8_final.odb ECO_PATCH=$(CURDIR)/$(R13_PATCH) ECO_PREFIX=eco13_ ECO_ROUTER_AFTER_EDITS=1 \
-	    $(OPENROAD) eco/function.tcl 2>&1 | tee $(ECO_LOGS)/function.log
-
-$(R13_RESULTS)/7_3_eco.odb: $(R13_LAYOUT_STAMPS)/eco.sha1 | $(R13_RESULTS)/7_route.odb
-	$(call r13_extract,7_route,clock_parasitics)
-	cd $(R13_ROOT) && { ODB=build/flow/results/7_route.odb REPORT=build/flow/reports/route_clocks.rst $(call eco_spef,clock_parasitics) \
-	    openroad -exit -no_splash -threads 4 scripts/check_clocks.tcl || true; } 2>&1 | tee $(ECO_LOGS)/route_clocks.log
-	grep -Eq '^CHECK (PASSED|FAILED)' $(R13_ROOT)/$(ECO_LOGS)/route_clocks.log
-	cd $(R13_ROOT) && ECO_INPUT=7_route ECO_OUTPUT=7_1_clock CLOCK_PARASITICS=build/signoff/clock_parasitics/parasitics \
-	    $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(ECO_LOGS)/clock_eco.log
-	$(call r13_extract,7_1_clock,eco_parasitics_1)
-	cd $(R13_ROOT) && ECO_PASS=1 ECO_INPUT=7_1_clock ECO_OUTPUT=7_2_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_1.log
-	$(call r13_extract,7_2_eco,eco_parasitics_2)
-	cd $(R13_ROOT) && ECO_PASS=2 ECO_INPUT=7_2_eco ECO_OUTPUT=7_3_eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco_2.log
-
-$(R13_RESULTS)/8_final.gds: $(R13_LAYOUT_STAMPS)/final.sha1 | $(R13_RESULTS)/7_3_eco.odb
-	$(MAKE) --no-print-directory -C $(R13_ROOT) -f $(CURDIR)/Makefile -B -o $(STAMPS)/final.sha1 -o $(RESULTS)/7_3_eco.odb \
-	    $(RESULTS)/8_final.gds
+eco13-layout: eco13-root
+	$(MAKE) --no-print-directory -C $(R13_ROOT) -f $(CURDIR)/Makefile final
 
 # WIRE RC FIT
 # The estimates' wire RC is fitted to the sign-off extraction of the routed layout, which the ECO

@@ -3,24 +3,23 @@ name = "logrunner_rwc_1_3"
 design = "eco/design_1_3.json"
 patience = 4
 
-# Release 1.3: the three mends of eco/rtl_1_3.patch, made on release 1.2's final database.
-# The ECO stage reads this configuration's extraction of its own steps (-D layout=NAME).
+# Release 1.3: the three mends of eco/rtl_1_3.patch, laid out by the frozen flow inside the
+# frozen outline and pin order, in the work root build/eco_1_3/full.
 [vars]
 layout = "8_final"
 
 [files]
-synth = "build/eco_1_3/flow/results/1_synth.v"
-odb = "build/eco_1_3/layout/build/flow/results/$layout.odb"
-gds = "build/eco_1_3/layout/build/flow/results/8_final.gds"
+synth = "build/eco_1_3/full/build/flow/results/1_synth.v"
+odb = "build/eco_1_3/full/build/flow/results/$layout.odb"
+gds = "build/eco_1_3/full/build/flow/results/8_final.gds"
 
 # FROZEN
 # Release 1.2's final database, as make rebuilds it.
 [frozen]
 start = "build/eco/layout/build/flow/results/8_final.odb"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-]
-reason = "release 1.3 replaces the fan-in cones of the endpoints that its mends change, and the gates of the old cones that drive nothing are removed."
+keep = ["pins", "pin_order", "outline"]
+except = []
+reason = "release 1.3 is a new run of the frozen flow on its own RTL, so its placement and clock trees are its own, and only the outline, the pins and the pin order stay release 1.2's."
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -40,18 +39,18 @@ figure = "clock_power_mw"
 max = 24
 
 # HAND-OFF VIEWS
-# make eco13-views writes them to the ECO work root's build/handoff ahead of the run.
+# make eco13-views writes them to the work root's build/handoff ahead of the run.
 [[rebuilt]]
-committed = "views/eco_1_3/logrunner_rwc.lef"
-built = "build/eco_1_3/layout/build/handoff/logrunner_rwc.lef"
+committed = "views/release_1_3/logrunner_rwc.lef"
+built = "build/eco_1_3/full/build/handoff/logrunner_rwc.lef"
 
 [[rebuilt]]
-committed = "views/eco_1_3/logrunner_rwc_*.lib"
-built = "build/eco_1_3/layout/build/handoff/logrunner_rwc_*.lib"
+committed = "views/release_1_3/logrunner_rwc_*.lib"
+built = "build/eco_1_3/full/build/handoff/logrunner_rwc_*.lib"
 
 [[rebuilt]]
-committed = "views/eco_1_3/pin_order.tcl"
-built = "build/eco_1_3/layout/build/handoff/pin_order.tcl"
+committed = "views/release_1_3/pin_order.tcl"
+built = "build/eco_1_3/full/build/handoff/pin_order.tcl"
 
 # SCAN
 # The chains are stitched after placement; the RTL has the scan ports, with the outputs tied low.
