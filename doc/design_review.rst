@@ -624,14 +624,15 @@ found while they were reviewed.
        in the copy's last ``clk_apb`` cycle; no bench run of the project
    * - MR7
      - The lookup enable of MR1's mend reaches the count of every record,
-       so the ECO copies the record table's whole count logic: 382
-       endpoints and 3,579 cells, against 78 and 774 for release 1.2. On
-       the global routes of the function route, before any repair, the
-       copied cones read -3.776 ns of setup from the table's hit vector to
-       the reader's ``records``, with single-drive gates on loads up to
-       0.216 pF.
+       so an ECO on release 1.2's database copies the record table's whole
+       count logic: 382 endpoints and 3,580 cells, against 78 and 774 for
+       release 1.2. On the global routes of its function route, before any
+       repair, the copied cones read -5.301 ns of setup from the table's
+       hit vector to the reader's ``records``, with single-drive gates on
+       loads up to 0.226 pF.
      - high
-     - Open. The frozen repair passes come next in the chain. If they
-       cannot close it, release 1.3 is laid out by a new run from the
-       frozen outline instead of an ECO.
-     - ``runs/mends_eco/layout.rst``
+     - Release 1.3 is laid out by a new run of the frozen flow inside the
+       frozen outline and pin order instead. Its final report reads
+       +0.992 ns of setup; its sign-off run has not finished, so the row
+       stays open.
+     - ``runs/mends_eco/layout.rst``, ``runs/release13/layout.rst``

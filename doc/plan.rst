@@ -779,9 +779,9 @@ database. ``signoff/logrunner_rwc_eco.toml`` judges the result with the same
 limits, against the new synthesis and with release 1.1's database as its
 frozen start.
 
-Release 1.3 carries three mends of release 1.2, made as an ECO on release
-1.2's final database in the same way (``eco/rtl_1_3.patch``, findings MR1,
-MR3 and MR4 of the design review):
+Release 1.3 carries three mends of release 1.2 (``eco/rtl_1_3.patch``,
+findings MR1, MR3 and MR4 of the design review), laid out by a new run of
+the frozen flow inside the frozen outline, floorplan and pin order:
 
 - The window reader reads a crossing found through a hit for comparison in
   the lookup cycle when another window crossing follows it, and that lookup
@@ -791,9 +791,10 @@ MR3 and MR4 of the design review):
 - The counter handshake is cleared by the core reset only (section
   "Configuration and counters").
 
-The comparison of release 1.2's synthesis with release 1.3's finds 382
-changed endpoints. The lookup enable reaches every record's count, so the
-record table's counts and used bits make up 320 of them:
+Release 1.3's synthesis differs from release 1.2's in 382 endpoints. The
+lookup enable reaches every record's count, so the record table's counts
+and used bits make up 320 of them. An ECO would copy the fan-in cones of
+all of them, which is why the layout is a new run:
 
 .. list-table::
    :header-rows: 1
@@ -823,6 +824,8 @@ record table's counts and used bits make up 320 of them:
      - 382
 
 ``make eco13-sources`` applies release 1.2's patches and then release 1.3's
-to copies in ``build/eco_1_3/src``, and ``signoff/logrunner_rwc_1_3.toml``
-judges the result with the same limits and release 1.2's database as its
-frozen start. New cells and nets take the prefix ``eco13_``.
+to copies in ``build/eco_1_3/src``. ``make eco13-layout`` runs the flow on
+a copy of that RTL in the work root ``build/eco_1_3/full``, and
+``signoff/logrunner_rwc_1_3.toml`` judges the result with the same limits,
+with release 1.2's database as its frozen start for the outline, the pins
+and the pin order.

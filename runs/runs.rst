@@ -432,6 +432,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none reported
      - 0 markers (9236 4129 4058 486 163 37 37 0)
      - not measured
+   * - release 1.3 function route with every new net made again inside the incremental global route (``runs/mends_eco/layout.rst``): route reached 0 markers, then the stage stopped at ``write_db`` (STA-0565); setup is the global-route estimate before repair; ECO stopped
+     - 2106769 and an uncommitted change of ``eco/function.tcl``
+     - function route
+     - -5.301 (estimate)
+     - not measured
+     - not measured
+     - none reported
+     - 0 markers (10107 ... 0), database not written
+     - not measured
+   * - release 1.3, new run of the frozen flow on release 1.3's RTL (``runs/release13/layout.rst``): flow's final report; two clock leaf nets above the fanout limit of 8; sign-off not finished at the time of the record
+     - 13c5252
+     - GDS
+     - +0.992
+     - 0.000
+     - +0.036 (fast)
+     - none reported
+     - 0 markers
+     - 621,965 (synthesis)
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -1,12 +1,12 @@
 Release 1.3 layout: the cone patch on release 1.2's database
 =============================================================
 
-Release 1.3's mends are copied into release 1.2's final database by the same
-steps as release 1.2's: the fan-in cones of the changed endpoints from the
-new synthesis, the dead gates swept, the clock ECO and the repair passes on
-fresh extractions, then the final stage. This record covers the runs of this
-chain so far. The chain has not reached its final stage, so there is no
-sign-off run of release 1.3 yet.
+Release 1.3's mends were first to be copied into release 1.2's final
+database by the same steps as release 1.2's: the fan-in cones of the
+changed endpoints from the new synthesis, the dead gates swept, the clock
+ECO and the repair passes on fresh extractions, then the final stage. This
+record covers the runs of that chain, which was stopped after its function
+route.
 
 Patch
 -----
@@ -100,9 +100,48 @@ Release 1.2's patch, for comparison, added 774 cells, removed 555, routed
 1,301 nets again and its route went 2665 724 730 7 0. The function route
 took 72 minutes here, against about 40 for release 1.2's.
 
+Open nets and the second function route
+---------------------------------------
+
+The clock ECO's extraction of that route stopped at once::
+
+    fail slow_1p08V_125C: 447 of 48279 loaded nets have no or partial parasitics
+    (unrouted or open?): eco13__03559_, eco13__03601_, eco13__03543_, ...
+
+All 447 are new nets of the patch, and none had a wire or a route guide.
+With the router started after the edits, the incremental global route
+routes only the nets that it sees made or changed, and a new net got a
+guide only when legalization moved one of its cells. Connecting a pin
+again or moving a cell inside the incremental route gave none of the 447 a
+guide ("rerouting 0 nets"); destroying each net and making it again inside
+the incremental route gave all 447 one. A check for signal nets without a
+wire after the route reported the 447 on that database and none on release
+1.2's final one.
+
+With both changes, a second function route reached 0 markers (16 iterations
+down from 10,107) and then stopped at ``write_db`` with STA-0565 ("requires
+one positional argument"), 80 minutes in, for a cause we did not find; the
+same lines ran clean on release 1.2's database. Its global-route estimate,
+now with every net routed, read -5.301 ns on the same path as before::
+
+     4    0.226    1.430    1.059    8.879 ^ eco13__23549_/Y (sg13g2_nand2_1)
+     2    0.202    2.557    2.020   11.196 ^ eco13__23551_/Y (sg13g2_nor2_1)
+                                       -5.301   slack (VIOLATED)
+
+Outcome
+-------
+
+The ECO was stopped there. With 3,580 copied cells, 12% of the logic, and
+-5.301 ns on the unsized cones, we laid release 1.3 out by a new run of
+the frozen flow from its own synthesis instead (``runs/release13``). The
+changes to ``eco/function.tcl`` that made the new nets again and checked
+for open nets were not committed, because their run did not write its
+database. ``make eco13-layout`` ran the ECO recipes at commit 2106769;
+they are not in the Makefile after it.
+
 Not run
 -------
 
-The clock ECO, the two repair passes, the final stage, the views and the
-sign-off run of release 1.3. Whether the repair passes can mend -3.776 ns
-on the copied cones is therefore open.
+The clock ECO, the repair passes, the final stage and the sign-off of the
+ECO. Whether the frozen repair passes could mend the copied cones is
+therefore not known.

@@ -35,25 +35,24 @@ where `signoff run ... --release` of each configuration passed with nothing
 open (`runs/release3`).
 
 Release 1.3 is in progress and not signed off. It mends three departures
-of release 1.2 from the interface, found with directed runs at its ports
-(findings MR1, MR3 and MR4 of the design review): an event could send the
-repeats of a crossing although it held the crossing before it, when that
-one had been found in a shared record and was overwritten before the
-comparison (from a `LATENCY` of about 495, with the read waiting behind
-other accepts); a header-only event could be lost from every counter at a
-readout reset; and counter reads after a register reset longer than about
+of release 1.2 from the interface (findings MR1, MR3 and MR4 of the design
+review): an event could send the repeats of a crossing although it held the
+crossing before it, a header-only event could be lost from every counter at
+a readout reset, and counter reads after a register reset longer than about
 2 us returned the copy from before the reset. The RTL mends are in
 `eco/rtl_1_3.patch` and the bench phases that fail on release 1.2's RTL and
 pass on release 1.3's in `eco/bench_1_3.patch` (`runs/mends_eco/bench.rst`).
-The interface and the plan describe release 1.3. Its layout is an ECO on
-release 1.2's final database with its own configuration,
-`signoff/logrunner_rwc_1_3.toml` (`make eco13-layout`, then
-`make eco13-signoff`). That chain has not yet run to its end, so release 1.2
-stays the hand-off, and its `[frozen]` exceptions are still empty. Its cone
-patch is 3,579 cells, because the waiting lookup reaches the count of every
-record, and its function route has been run; the clock ECO, the repair
-passes, the final stage and the sign-off have not (`runs/mends_eco/layout.rst`,
-design review MR7).
+The interface and the plan describe release 1.3. Its layout is a new run of
+the frozen flow on release 1.3's RTL, inside the frozen outline, floorplan
+and pin order (`make eco13-layout`, work root `build/eco_1_3/full`), with
+its own configuration, `signoff/logrunner_rwc_1_3.toml`. The flow's final
+report on that layout reads +0.992 ns of setup and +0.036 ns of hold
+(`runs/release13/layout.rst`). Its sign-off run and release check have not
+finished, so release 1.2 stays the hand-off, and the flow's ECO check left
+two clock leaf nets above the fanout limit of 8. An ECO on release 1.2's
+database was tried first and stopped (`runs/mends_eco/layout.rst`): its
+recipes ran with `make eco13-layout` at commit 2106769, and they are no
+longer in the Makefile.
 
 Release 1.1 (commit 6d8fa12, layout of the flow of commit d33e237,
 `runs/signoff5`, release check `runs/release2`) keeps its views in
@@ -74,7 +73,7 @@ Each release is rebuilt from its own commit:
 
 | release | rebuild |
 |---|---|
-| 1.3 (not signed off) | `make eco13-layout` (releases 1.1 and 1.2 first, then the ECO), `make eco13-signoff` for its checks |
+| 1.3 (not signed off) | `make eco13-layout` (the frozen flow on release 1.3's RTL), `make eco13-signoff` for its checks |
 | 1.2 | at 3a11d59 or later, `make eco-layout` (release 1.1's database first, then the ECO), or `make signoff` for both with every check |
 | 1.1 | at 3a11d59 or later, `make final`; the frozen RTL, bench, model and flow are unchanged since 6d8fa12 |
 | 1.0 | check out 9f236bb and run `make signoff` |
@@ -190,7 +189,7 @@ placed database.
 | `make eco` | a clock trim and two repair passes on the sign-off extraction of the routed database, in the chain to GDS (`runs/eco3`) |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro rows, layers, supplies, chains, constraints |
 | `make early` | constraint and tap check on the placed database |
-| `make signoff` | release 1.1's flow to GDS and the release 1.2 and 1.3 ECOs, the three configurations' sign-off checks, and the own checks below on each layout |
+| `make signoff` | release 1.1's flow to GDS, the release 1.2 ECO and release 1.3's run, the three configurations' sign-off checks, and the own checks below on each layout |
 | `make check-clocks` | insertion, skew outside the schedule and every offset, both modes |
 | `make check-hold-buffers`, `make check-topmetal2` | hold-buffer share, no TopMetal2 in the GDS |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
@@ -204,8 +203,7 @@ placed database.
 | `make eco-layout` | the release 1.2 ECO on release 1.1's final database, to GDS, in the work root `build/eco/layout` |
 | `make eco-views`, `make eco-signoff` | release 1.2's views, its configuration and its own checks; both are part of `make signoff` |
 | `make eco13-bench`, `make eco13-coverage`, `make eco13-mutants`, `make eco13-fourstate` | the same for release 1.3's patched copies; `make eco13-bench R13_MENDS=` runs release 1.3's bench on release 1.2's RTL |
-| `make eco13-synth`, `make eco13-compare`, `make eco13-cones` | release 1.3's synthesis, its changed registers against release 1.2's synthesis, and its cone patch on release 1.2's netlist |
-| `make eco13-layout`, `make eco13-views`, `make eco13-signoff` | the release 1.3 ECO on release 1.2's final database in the work root `build/eco_1_3/layout`, its views, configuration and own checks |
+| `make eco13-layout`, `make eco13-views`, `make eco13-signoff` | release 1.3's layout by the frozen flow on its patched RTL in the work root `build/eco_1_3/full`, its views, configuration and own checks |
 | `make eco-paths`, `make eco-moved`, `make eco-picture`, `make eco-liberty` | for the run record after `make signoff`: timing of the changed endpoints on both layouts, nets whose wiring moved, the patch cells on the layout, and the two releases' Liberty views arc by arc |
 
 `build/` holds every result and can be a link to a cache folder.
