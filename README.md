@@ -222,4 +222,4 @@ placed database.
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | release 1.2: RTL and bench patches, the register comparison, the cone patch and the ECO stage |
-| `views/` | LEF, Liberty views and pin order from `make views` (release 1.1), and from `make eco-views` in `views/eco/` (release 1.2), as handed to chip integration |
+| `views/` | LEF, Liberty views and pin order from `make views` (release 1.1), from `make eco-views` in `views/eco/` (release 1.2), and from `make eco13-views` in `views/release_1_3/` (release 1.3, not signed off), as handed to chip integration |
