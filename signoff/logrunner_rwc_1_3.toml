@@ -105,7 +105,8 @@ reason = "output FIFO pointers in Gray code, one bit changing per read or write,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.config_request", "u_apb_regs.config_seen", "u_apb_regs.snapshot_request", "u_apb_regs.snapshot_seen"]
+# snapshot_seen has no reset here, and synthesis names its flop after the synchronizer's input.
+from = ["u_apb_regs.config_request", "u_apb_regs.config_seen", "u_apb_regs.snapshot_request", "u_apb_regs.u_snapshot_ack_sync.d[0]"]
 stages = 3
 reason = "toggle handshakes for the configuration and counter transfers between clk_apb and clk_core"
 
