@@ -372,7 +372,9 @@ Open items
 Release 1.3, which mends findings MR1, MR3 and MR4 of the design review,
 is laid out by a new run of the flow with the same outline, pins and pin
 order (``runs/release13/layout.rst``) and is not yet signed off, so release
-1.2 stays the layout handed over. Nothing is open in ``signoff/pending``. Finding OF1 of the design review
+1.2 stays the layout handed over. ``signoff/pending`` holds one row, for
+release 1.3: two clock leaf nets drive 14 and 10 clock gates, above the
+fanout limit of 8. Nothing is open for releases 1.1 and 1.2. Finding OF1 of the design review
 (the window reader starved under an accept in every cycle with a full accept
 queue) is closed in release 1.2 and stands in release 1.1. One weakness
 stands, and it is not seen at the ports in normal operation:

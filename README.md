@@ -48,8 +48,9 @@ and pin order (`make eco13-layout`, work root `build/eco_1_3/full`), with
 its own configuration, `signoff/logrunner_rwc_1_3.toml`. The flow's final
 report on that layout reads +0.992 ns of setup and +0.036 ns of hold
 (`runs/release13/layout.rst`). Its sign-off run and release check have not
-finished, so release 1.2 stays the hand-off, and the flow's ECO check left
-two clock leaf nets above the fanout limit of 8. An ECO on release 1.2's
+finished, so release 1.2 stays the hand-off. Two clock leaf nets of the new
+layout drive 14 and 10 clock gates, above the fanout limit of 8, and stand
+in `signoff/pending`. An ECO on release 1.2's
 database was tried first and stopped (`runs/mends_eco/layout.rst`): its
 recipes ran with `make eco13-layout` at commit 2106769, and they are no
 longer in the Makefile.
@@ -218,7 +219,7 @@ placed database.
 | `sdc/` | constraints for `func` and `scan_shift`, and the flow's copy with the test controls free |
 | `flow/` | ORFS settings and the stages from floorplan to GDS, with the skew schedule |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configurations of both releases, the specification's limits, feed points and pending list |
+| `signoff/` | sign-off configurations of releases 1.1, 1.2 and 1.3, the specification's limits, feed points and pending list |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `eco/` | release 1.2: RTL and bench patches, the register comparison, the cone patch and the ECO stage |
