@@ -53,9 +53,40 @@ nets. Release 1.1's tree came out with no such net, so the step is not
 changed in the frozen flow. A post-route step that clones the two leaf
 buffers has not been written.
 
+First sign-off run
+------------------
+
+``make eco13-signoff`` at commit 13c5252, before the views were committed,
+gave these verdicts while its DRC was still running::
+
+    PASS  equiv        6 of 6 items passed, 204 s
+    PASS  bench        17 of 17 items passed, 237 s
+    FAIL  electrical   13 of 19 items passed, 303 s
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_leaf_15_clk_core/X 14 (at most 8), clkbuf_leaf_3_clk_core/X 10 (at most 8)
+    PASS  slack        42 of 42 items passed, 317 s
+    FAIL  crossings    5 of 7 items passed, 321 s
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_regs.u_snapshot_ack_sync.d[0] (clk_apb) to u_apb_regs.u_snapshot_ack_sync.stage1 (clk_core).
+    PASS  frozen       3 of 3 items passed, 349 s
+    PASS  clocks       16 of 16 items passed, 759 s
+    PASS  power        5 of 5 items passed, 761 s
+    PASS  ir           2 of 2 items passed, 1069 s
+    PASS  rtl          6 of 6 items passed, 1246 s
+    PASS  lvs          11 of 11 items passed, 1352 s
+
+``rebuilt`` failed because ``views/release_1_3`` was not yet committed, and
+every other check it reached passed (lock, design, size, structure,
+placement, grid, antenna, parasitics, corners, macros, gatesim,
+constrained, exceptions, sdc, coverage, routing, mutants). Without its
+reset, the counter handshake's ``snapshot_seen`` flop takes the name of the
+synchronizer's input in synthesis, so the configuration now names it so. A
+partial run of ``crossings``, ``rebuilt`` and ``electrical`` on commit
+97daedf then gave crossings 7 of 7, rebuilt 5 of 5 and electrical open on
+the pending row for the two fanout pins.
+
 Not run
 -------
 
-At the time of this record the sign-off run (``make eco13-signoff``),
-its own checks and the release check of release 1.3 had not finished, so
-no sign-off figure of release 1.3 is given here.
+The end of the first sign-off run (DRC, goals, record and the own checks)
+is not in this record, and no whole sign-off run or release check of
+release 1.3 has been made since the configuration changed. The two clock
+leaf nets are not mended.
