@@ -283,22 +283,30 @@ eco13-fourstate: eco13-sources
 # RELEASE 1.3 LAYOUT
 # The frozen flow, synthesis to GDS, on release 1.3's RTL inside the frozen outline, floorplan and
 # pin order. It runs in a work root of its own, whose rtl is a copy of the patched RTL and whose
-# flow, sdc, scripts, signoff, eco, tests and design.json are links to the checkout's, so the flow's
-# own extractions read the base configuration there. build/eco_1_3 in the work root leads back to
-# the release folder, so that release 1.3's configuration finds its files from there too. The
-# stages redo on a change of content, as in the checkout.
+# flow is a copy of the checkout's with eco/flow_1_3.patch applied (the tree stage's clock-gate
+# step counts a tap's loads as it hangs gates). Its sdc, scripts, signoff, eco, tests and
+# design.json are links to the checkout's, so the flow's own extractions read the base
+# configuration there. build/eco_1_3 in the work root leads back to the release folder, so that
+# release 1.3's configuration finds its files from there too. The stages redo on a change of
+# content, as in the checkout.
 R13_ROOT     := $(R13)/full
 R13_RESULTS  := $(R13_ROOT)/build/flow/results
+R13_FLOW_PATCH := eco/flow_1_3.patch
 
 .PHONY: eco13-layout eco13-root
 eco13-root: eco13-sources
 	mkdir -p $(R13_ROOT)/build
-	for link in flow sdc scripts signoff eco tests design.json; do ln -sfn $(CURDIR)/$$link $(R13_ROOT)/$$link; done
+	for link in sdc scripts signoff eco tests design.json; do ln -sfn $(CURDIR)/$$link $(R13_ROOT)/$$link; done
 	ln -sfn ../.. $(R13_ROOT)/build/eco_1_3
-	rm -rf $(R13_ROOT)/rtl.new
+	rm -rf $(R13_ROOT)/rtl.new $(R13_ROOT)/flow.new
 	cp -r $(R13_SRC)/rtl $(R13_ROOT)/rtl.new
-	rm -rf $(R13_ROOT)/rtl
+	mkdir -p $(R13_ROOT)/flow.new
+	cp -r flow $(R13_ROOT)/flow.new/
+	patch -s -p1 -d $(R13_ROOT)/flow.new < $(R13_FLOW_PATCH)
+	rm -rf $(R13_ROOT)/rtl $(R13_ROOT)/flow
 	mv $(R13_ROOT)/rtl.new $(R13_ROOT)/rtl
+	mv $(R13_ROOT)/flow.new/flow $(R13_ROOT)/flow
+	rmdir $(R13_ROOT)/flow.new
 
 eco13-layout: eco13-root
 	$(MAKE) --no-print-directory -C $(R13_ROOT) -f $(CURDIR)/Makefile final
