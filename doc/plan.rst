@@ -829,3 +829,17 @@ a copy of that RTL in the work root ``build/eco_1_3/full``, and
 ``signoff/logrunner_rwc_1_3.toml`` judges the result with the same limits,
 with release 1.2's database as its frozen start for the outline, the pins
 and the pin order.
+
+Release 1.3's flow is a copy of the frozen flow with one change in the tree
+stage, ``eco/flow_1_3.patch``, which ``make eco13-root`` applies:
+
+- The clock-gate step counts a tap's loads as it hangs gates on it, so a
+  tap never takes more than 8. The frozen step counted them once per round
+  and could hang several gates on one tap.
+- A delay cell put ahead of a gate feeds that gate alone and is never a
+  tap for another gate.
+- The tree stage stops when any clock net has more than 8 loads, the
+  kit's fanout limit.
+
+Release 1.1's tree had no clock net above 8 loads with the frozen step,
+so releases 1.1 and 1.2 keep it unchanged.
