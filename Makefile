@@ -281,10 +281,10 @@ eco13-fourstate: eco13-sources
 	bash scripts/fourstate_reset.sh $(CURDIR)/$(R13_SRC)/rtl
 
 # RELEASE 1.3 LAYOUT
-# The frozen flow, synthesis to GDS, on release 1.3's RTL inside the frozen outline, floorplan and
-# pin order. It runs in a work root of its own, whose rtl is a copy of the patched RTL and whose
-# flow is a copy of the checkout's with eco/flow_1_3.patch applied (the tree stage's clock-gate
-# step counts a tap's loads as it hangs gates). Its sdc, scripts, signoff, eco, tests and
+# The flow, synthesis to GDS, on release 1.3's RTL inside the frozen outline, floorplan and pin
+# order. It runs in a work root of its own, whose rtl is a copy of the patched RTL and whose flow
+# is a copy of the checkout's with eco/flow_1_3.patch applied (clock-gate taps and late port
+# leaves). Its sdc, scripts, signoff, eco, tests and
 # design.json are links to the checkout's, so the flow's own extractions read the base
 # configuration there. build/eco_1_3 in the work root leads back to the release folder, so that
 # release 1.3's configuration finds its files from there too. The stages redo on a change of
@@ -549,6 +549,15 @@ eco-liberty:
 	    echo "corner $$corner"; \
 	    python3 eco/compare_liberty.py views/logrunner_rwc_$$corner.lib views/eco/logrunner_rwc_$$corner.lib || exit 1; \
 	done | tee $(ECO_PATHS)/liberty.txt
+
+# Release 1.2's and release 1.3's committed Liberty views, arc by arc.
+.PHONY: eco13-liberty
+eco13-liberty:
+	@mkdir -p $(R13)/paths
+	for corner in slow typ fast; do \
+	    echo "corner $$corner"; \
+	    python3 eco/compare_liberty.py views/eco/logrunner_rwc_$$corner.lib views/release_1_3/logrunner_rwc_$$corner.lib || exit 1; \
+	done | tee $(R13)/paths/liberty.txt
 
 eco-picture:
 	@mkdir -p $(ECO_PATHS)

@@ -781,7 +781,7 @@ frozen start.
 
 Release 1.3 carries three mends of release 1.2 (``eco/rtl_1_3.patch``,
 findings MR1, MR3 and MR4 of the design review), laid out by a new run of
-the frozen flow inside the frozen outline, floorplan and pin order:
+the flow inside the frozen outline, floorplan and pin order:
 
 - The window reader reads a crossing found through a hit for comparison in
   the lookup cycle when another window crossing follows it, and that lookup
@@ -830,8 +830,9 @@ a copy of that RTL in the work root ``build/eco_1_3/full``, and
 with release 1.2's database as its frozen start for the outline, the pins
 and the pin order.
 
-Release 1.3's flow is a copy of the frozen flow with one change in the tree
-stage, ``eco/flow_1_3.patch``, which ``make eco13-root`` applies:
+Release 1.3's flow is a copy of the frozen flow with changes in the tree
+stage and the clock ECO, ``eco/flow_1_3.patch``, which ``make eco13-root``
+applies:
 
 - The clock-gate step counts a tap's loads as it hangs gates on it, so a
   tap never takes more than 8. The frozen step counted them once per round
@@ -840,6 +841,12 @@ stage, ``eco/flow_1_3.patch``, which ``make eco13-root`` applies:
   tap for another gate.
 - The tree stage stops when any clock net has more than 8 loads, the
   kit's fanout limit.
+- The clock ECO takes a port leaf whose latest flop lies more than
+  0.125 ns after the register mean one level up the tree, onto the net
+  that drives its feeder. A port register behind a clock gate (the last
+  flop of a scan chain can be one) hangs one level deeper than the free
+  flops.
 
-Release 1.1's tree had no clock net above 8 loads with the frozen step,
-so releases 1.1 and 1.2 keep it unchanged.
+Release 1.1's tree had no clock net above 8 loads and no port register
+that late with the frozen scripts, so releases 1.1 and 1.2 keep them
+unchanged.
