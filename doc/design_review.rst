@@ -631,8 +631,12 @@ found while they were reviewed.
        hit vector to the reader's ``records``, with single-drive gates on
        loads up to 0.226 pF.
      - high
-     - Release 1.3 is laid out by a new run of the frozen flow inside the
-       frozen outline and pin order instead. Its final report reads
-       +0.992 ns of setup; its sign-off run has not finished, so the row
-       stays open.
-     - ``runs/mends_eco/layout.rst``, ``runs/release13/layout.rst``
+     - Closed. Release 1.3 is laid out by a new run of the flow inside the
+       frozen outline and pin order instead, with ``eco/flow_1_3.patch``:
+       the tree stage's clock-gate step counts a tap's loads as it hangs
+       gates, so no clock net exceeds the fanout limit of 8, and the clock
+       ECO moves a port leaf that lies more than 0.125 ns late one level
+       up the tree.
+     - ``runs/mends_eco/layout.rst``, ``runs/release13/layout.rst``; the
+       sign-off run and release check of release 1.3
+       (``runs/release13/signoff.rst``, ``runs/release4``)

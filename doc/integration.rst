@@ -10,12 +10,45 @@ and registers are specified in the Logrunner-RWC interface, and the clock
 trees and the floorplan in the Logrunner-RWC plan.
 
 Measured figures name the run record they come from. The current layout is
-release 1.2, that of ``runs/signoff6``. It is release 1.1's layout
-(``runs/signoff5``, flow of commit d33e237) with one change of function
-made as an ECO, and its views are in ``views/eco/``. It is signed off: the
-sign-off command passes on it and so does every one of our own checks.
-Releases 1.0 (``runs/signoff3``) and 1.1 have the same outline, pins and
-ports, and release 1.1's views stay in ``views/``.
+release 1.3, that of ``runs/release13``, and its views are in
+``views/release_1_3/``. It has release 1.2's function with three mends, and
+it is a new layout made by the flow inside the frozen outline and pin order.
+It is signed off: the sign-off command passes on it and so does every one of
+our own checks. Releases 1.0 (``runs/signoff3``), 1.1 (``runs/signoff5``,
+views in ``views/``) and 1.2 (``runs/signoff6``, views in ``views/eco/``)
+have the same outline, pins and ports.
+
+Changes in release 1.3
+----------------------
+
+Three cases in which release 1.2 departed from the interface are mended
+(findings MR1, MR3 and MR4 of the design review). None of them arises in
+normal operation with ``ro_ready`` high.
+
+- An event leaves out the repeats of a crossing whenever it holds the
+  crossing before it (the interface, section "Repeats"). Release 1.2 could
+  send them when ``LATENCY`` was 495 or more and the window's read waited
+  behind other accepts.
+- A header-only event that a readout reset drops before its header has
+  left is counted in ``DROPPED`` (the interface, section "Registers").
+  Release 1.2 could leave it out of every counter.
+- Counter copies keep coming through a register reset, so a read returns
+  a copy at most 2 us old (the interface, section "Registers"). Release 1.2
+  returned the copy from before a register reset longer than about 2 us.
+- Ports, registers, the event format, throughput and the reset lengths do
+  not change.
+
+For the chip the layout is a drop-in replacement for release 1.2. The
+outline, the pins and the pin order are unchanged, and the committed LEF
+and pin order of release 1.3 equal release 1.2's. The placement and the
+clock trees are new, so every Liberty arc moves and the chip must time the
+block with release 1.3's views. Over each ``clk_core`` and ``clk_ro`` bus
+the worst setup or hold requirement and the latest clock-to-output move by
+at most 0.235 ns at the slow corner (the setup of ``l1a_id``, from -0.724
+to -0.489 ns), and most of them get smaller (``make eco13-liberty`` lists
+every group). Setup inside the block is +0.407 ns (release 1.2: +0.411) and
+hold +0.039 ns (+0.033), the register means of the clocks lie 0.06 ns
+later, and power on the workload rises from 64.68 to 65.87 mW.
 
 Changes in release 1.2
 ----------------------
@@ -37,7 +70,7 @@ operation (the interface, section "Queues and discarded accepts").
 - Ports, registers, the event format, throughput and the reset behaviour do
   not change.
 
-For the chip the layout is a drop-in replacement for release 1.1. The
+For the chip release 1.2 was a drop-in replacement for release 1.1. The
 outline, the pins and the pin order are unchanged, and the committed LEF and
 pin order of release 1.2 equal release 1.1's. In the Liberty views single
 pins of ``cand_data``, ``cand_bcid``, ``trig_in`` and ``trig_out`` move by
@@ -78,8 +111,8 @@ The pins sit on the die edge, on Metal3 at a 0.84 um pitch on the west and
 east edges and on Metal4 at a 0.96 um pitch on the north and south edges.
 Each group below is continuous and in the order given, from south to north
 on the west and east edges and from west to east on the other two. The
-positions are pin centres in the layout of ``runs/signoff6``, which keeps the
-pin order of release 1.0.
+positions are pin centres in the layout of ``runs/release13``, which keeps
+the pin order of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +181,8 @@ points. ``scripts/power_sources.tcl`` writes them from the grid to
 ``signoff/power_sources.toml``. A chip grid with a wider pitch, or with vias
 left out at some crossings, raises the drop inside the block.
 
-The static drop inside the block is 0.10% (1.25 mV) at the workload's
-64.7 mW (``runs/signoff6``), against the specification's 3% per rail. In the
+The static drop inside the block is 0.10% (1.24 mV) at the workload's
+65.87 mW (``runs/release13``), against the specification's 3% per rail. In the
 chip the drops of the two levels add, so the 3% must be shared out between
 them. With the block at 0.10%, the chip's own grid may drop at most 2.90%
 (34.7 mV) down to the feed points.
@@ -210,7 +243,7 @@ Each clock is defined at its pin with no source latency. The budgets count
 from the mean clock arrival at the registers of the port's clock, not from
 the clock pin, and the constraints take as reference the register whose
 arrival is nearest that mean at every corner. The block's registers see each
-clock at the following delays after the edge at its pin (``runs/signoff6``,
+clock at the following delays after the edge at its pin (``runs/release13``,
 ``func``, and ``scan_shift`` for ``scan_clk``):
 
 .. list-table::
@@ -222,34 +255,34 @@ clock at the following delays after the edge at its pin (``runs/signoff6``,
      - insertion, slow (ns)
      - insertion, fast (ns)
    * - ``clk_core``
-     - 1.953
-     - 0.874
-     - 2.257
-     - 1.040
+     - 2.014
+     - 0.909
+     - 2.278
+     - 1.027
    * - ``clk_ro``
-     - 1.941
-     - 0.841
-     - 1.995
-     - 0.872
+     - 2.007
+     - 0.865
+     - 2.084
+     - 0.900
    * - ``clk_apb``
-     - 1.933
-     - 0.800
-     - 1.990
-     - 0.823
+     - 2.018
+     - 0.827
+     - 2.049
+     - 0.844
    * - ``scan_clk``
-     - 1.952
-     - 0.871
-     - 2.257
-     - 1.040
+     - 2.014
+     - 0.904
+     - 2.278
+     - 1.027
 
 Insertion is the latest arrival at any clock sink, SRAM pins included,
 against the specification's 2.7 ns at the slow corner. A neighbour gets
 exactly the budget above when its register that talks to the port is
-clocked together with the block's register mean, for ``clk_core`` 1.953 ns
+clocked together with the block's register mean, for ``clk_core`` 2.014 ns
 after the edge at the block's ``clk_core`` pin at the slow corner and
-0.874 ns at the fast corner. Release 1.1's were 1.950 and 0.873 ns and
-release 1.0's 2.217 and 0.972 ns, so a neighbour balanced to release 1.0
-must move its clock 0.26 ns earlier at the slow corner. The block is closed against the budgets as
+0.909 ns at the fast corner. Release 1.2's were 1.953 and 0.874 ns, so a
+neighbour balanced to release 1.2 must move its clock 0.061 ns later at the
+slow corner. The block is closed against the budgets as
 written, so any difference comes out of the neighbour's side. An earlier
 neighbour clock leaves less setup time on the block's outputs and more on
 its inputs, and moves the hold margins the other way.
@@ -261,19 +294,19 @@ Every SRAM clock pin is scheduled 1.1 ns early against the register mean of
 its clock (the plan, section "Clock tree and skew schedule"). This is not
 seen at the ports. Port registers and both pass-through stages are held at
 zero offset, so the segment finder and the trigger serializers keep their
-4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/signoff6``
-at the slow corner in ``func`` the ``clk_core`` port registers lie within
--0.051 to +0.085 ns of the mean and the pass-through stages within -0.046 to
-+0.053 ns, inside the 0.15 ns tolerance, and the port registers of
-``clk_ro`` and ``clk_apb`` within 0.055 ns in both modes. The SRAM clock pins
-lie within 0.068 ns of their written -1.10 ns in both modes.
+4.2 ns budgets and the middle hop keeps a whole cycle. In ``runs/release13``
+at the slow corner in both modes the ``clk_core`` port registers lie within
+-0.055 to +0.113 ns of the mean and the pass-through stages within -0.052 to
++0.060 ns, inside the 0.15 ns tolerance, and the port registers of
+``clk_ro`` and ``clk_apb`` within 0.055 ns. The SRAM clock pins lie within
+0.070 ns of their written -1.10 ns in both modes.
 
 The schedule as delivered lists every entry with its reason, every SRAM clock
 pin with its written and achieved offsets, and the port and pass-through
 groups with their count and range, at both corners in both modes. It is
 written by ``scripts/check_clocks.tcl`` and kept with each run record as
-``runs/<record>/skew_schedule.rst``, now ``runs/signoff6/skew_schedule.rst``
-(release 1.1: ``runs/signoff5/skew_schedule.rst``).
+``runs/<record>/skew_schedule.rst``, now ``runs/release13/skew_schedule.rst``
+(release 1.2: ``runs/signoff6/skew_schedule.rst``).
 
 Resets and test
 ---------------
@@ -286,21 +319,21 @@ random order.
 The test ports are described in the interface, section "Test mode". In
 ``scan_shift`` the block is timed with one scan clock edge at all three
 clock pins at once, and the roots of ``clk_ro`` and ``clk_apb`` are padded and
-sized so that their register means match ``clk_core``'s (within 0.02 ns in
-``runs/signoff6``). The chip must deliver the scan clock to the three clock
+sized so that their register means match ``clk_core``'s (within 0.01 ns at
+the slow corner in ``runs/release13``). The chip must deliver the scan clock to the three clock
 pins with matched delays, because the shift hold paths between the domains
 keep little margin at the fast corner: the second ECO pass repairs them in
 ``scan_shift`` to 0.03 ns on its estimate, and every hold path of the block
-keeps at least +0.033 ns on the extraction of ``runs/signoff6``. The removal
-of ``rst_core_n`` at its reset synchronizer keeps +0.084 ns against the
-tester's input timing. The tester gets 10 ns on each side of
+keeps at least +0.039 ns on the extraction of ``runs/release13``, the removal
+of ``rst_core_n`` at its reset synchronizer against the tester's input
+timing included. The tester gets 10 ns on each side of
 the 50 ns scan clock on every port (``sdc/scan_shift.sdc``).
 
 Routing over the block
 ----------------------
 
 The chip may route over the block on TopMetal2 only, where the block has no
-shape (0 objects in the GDS, ``runs/signoff6``). Two TopMetal2 lines that run
+shape (0 objects in the GDS, ``runs/release13``). Two TopMetal2 lines that run
 side by side for more than 50 um must be at least 5 um apart where one of
 them is wider than 5 um (the kit's rule TM2.bR). This holds for power
 straps and rings as well as for signals, and so also for the chip grid's
@@ -358,28 +391,27 @@ clock-to-output and check arcs count from the clock pin, so they hold once
 the chip's clocks are propagated.
 
 The LEF, the Liberty views and the pin order are also committed, release
-1.1's in ``views/`` and release 1.2's in ``views/eco/``, and each
-configuration's sign-off run checks that its own equal the ones just built.
-``make eco-views`` writes release 1.2's under ``build/eco/layout/build/handoff/``.
-``make compare-views`` holds the views against each other and, at every
-corner, a few Liberty arcs against timing on the final layout. The schedule
-of the current layout, as generated by ``scripts/check_clocks.tcl``, is kept
-in ``runs/signoff6/skew_schedule.rst``.
+1.3's in ``views/release_1_3/``, release 1.2's in ``views/eco/`` and release
+1.1's in ``views/``, and each configuration's sign-off run checks that its
+own equal the ones just built. ``make eco13-views`` writes release 1.3's
+under ``build/eco_1_3/full/build/handoff/``. ``make compare-views`` holds
+the views against each other and, at every corner, a few Liberty arcs
+against timing on the final layout. The schedule of the current layout, as
+generated by ``scripts/check_clocks.tcl``, is kept in
+``runs/release13/skew_schedule.rst``.
 
 Open items
 ----------
 
-Release 1.3, which mends findings MR1, MR3 and MR4 of the design review,
-is laid out by a new run of the flow with the same outline, pins and pin
-order (``runs/release13/layout.rst``) and is not yet signed off, so release
-1.2 stays the layout handed over. ``signoff/pending`` holds one row, for
-release 1.3: two clock leaf nets drive 14 and 10 clock gates, above the
-fanout limit of 8. Nothing is open for releases 1.1 and 1.2. Finding OF1 of the design review
-(the window reader starved under an accept in every cycle with a full accept
-queue) is closed in release 1.2 and stands in release 1.1. One weakness
-stands, and it is not seen at the ports in normal operation:
+Nothing is open: ``signoff/pending`` is empty. Findings MR1, MR3 and MR4 of
+the design review are mended in release 1.3 and stand in releases 1.0 to
+1.2, and finding OF1 (the window reader starved under an accept in every
+cycle with a full accept queue) stands in releases 1.0 and 1.1. Two
+weaknesses stand, and neither is seen at the ports in normal operation:
 
-- The port registers and pass-through stages lie up to 0.087 ns off zero
-  in release 1.2 (``scan_shift``, slow corner), which leaves 0.063 ns of
-  their 0.15 ns offset tolerance (release 1.0 kept only 0.011 ns). A change
-  to the clock tree must be checked against it.
+- A core reset that falls in the last ``clk_apb`` cycle of a counter copy
+  can leave one read with a mix of the old and the cleared count, in every
+  release (MR6 of the design review).
+- The ``clk_core`` port registers lie up to 0.113 ns off zero in release
+  1.3 (both modes, slow corner), which leaves 0.037 ns of their 0.15 ns
+  offset tolerance. A change to the clock tree must be checked against it.

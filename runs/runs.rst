@@ -441,7 +441,7 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none reported
      - 0 markers (10107 ... 0), database not written
      - not measured
-   * - release 1.3, new run of the frozen flow on release 1.3's RTL (``runs/release13/layout.rst``): flow's final report; two clock leaf nets above the fanout limit of 8; sign-off not finished at the time of the record
+   * - release 1.3, first run of the frozen flow on release 1.3's RTL (``runs/release13/layout.rst``): flow's final report; two clock leaf nets above the fanout limit of 8 fail ``electrical``
      - 13c5252
      - GDS
      - +0.992
@@ -450,6 +450,24 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none reported
      - 0 markers
      - 621,965 (synthesis)
+   * - release 1.3, second run, clock-gate taps counted (``runs/release13/layout.rst``): sign-off command passes; the clock check fails on one port register at +0.205 ns
+     - 9f1976c
+     - GDS
+     - +0.407
+     - 0.000
+     - +0.039 (fast)
+     - none reported
+     - 0 (DRC and LVS clean)
+     - 952,832
+   * - release 1.3, third run, late port leaf moved up in the clock ECO (``runs/release13/layout.rst``, ``runs/release13/signoff.rst``): release 1.3
+     - 4bbfdda
+     - GDS
+     - +0.407
+     - 0.000
+     - +0.039 (fast)
+     - none reported
+     - 0 (DRC and LVS clean)
+     - 952,832
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -1,92 +1,173 @@
-Release 1.3 layout: the frozen flow on release 1.3's RTL
-========================================================
+Release 1.3 layout: the flow on release 1.3's RTL
+=================================================
 
 Release 1.3's mends reach the count of every record, so an ECO on release
 1.2's database would copy 3,580 cells (``runs/mends_eco/layout.rst``). We
-laid release 1.3 out instead by a new run of the frozen flow, synthesis to
-GDS, on a copy of its patched RTL in the work root ``build/eco_1_3/full``.
-The outline, floorplan, macro rows, pin order and every stage script are
-release 1.1's. ``layout.png`` is the final layout.
+laid release 1.3 out instead by a new run of the flow, synthesis to GDS, on
+a copy of its patched RTL in the work root ``build/eco_1_3/full``. The
+outline, floorplan, macro rows and pin order are release 1.1's, and every
+stage script is the frozen flow's except the tree stage's clock-gate step
+and the clock ECO (``eco/flow_1_3.patch``). ``layout.png`` is the final
+layout of the third run, which is release 1.3.
 
-The run was started by hand in the work root with the commands that
-``make eco13-layout`` of commit 13c5252 runs there (the checkout's Makefile,
-target ``final``, eight threads); ``make eco13-signoff`` found every stage up to
-date afterwards.
+First run: two clock nets over fanout 8
+---------------------------------------
 
-Figures
--------
+The first run used the frozen flow unchanged (commit 13c5252, started by
+hand in the work root with the commands of ``make eco13-layout``). Its
+final report read +0.992 ns of setup at the slow corner and +0.036 ns of
+hold at the fast corner, and its sign-off run failed ``electrical``::
 
-From the flow's own reports:
+    FAIL  electrical   13 of 19 items passed, 303 s
+            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_leaf_15_clk_core/X 14 (at most 8), clkbuf_leaf_3_clk_core/X 10 (at most 8)
+
+``clknet_leaf_15_clk_core`` drove 14 clock gates of the event queue and
+``clknet_leaf_3_clk_core`` 10 gate clones of the compactor, merger and
+latency buffer. Both nets were already over 8 in the tree stage's database
+after the clock-gate step (``6_1_cts_tree.odb``). The fanout split runs
+ahead of that step, which takes the tree nets with fewer than 8 loads as
+taps once at the start of each round and does not count the gates it hangs
+on a tap within the round. Nothing after it checks the fanout of clock
+nets, and the repair passes leave clock nets alone. Release 1.1's tree came
+out with no such net. The rest of that sign-off run passed, apart from a
+crossing entry (the counter handshake's source flop takes the
+synchronizer's input name once it has no reset, fixed in the
+configuration at 97daedf) and ``rebuilt`` (views not yet committed).
+
+The mend
+--------
+
+``eco/flow_1_3.patch`` changes release 1.3's copy of the flow only:
+
+- The clock-gate step counts a tap's loads when it chooses a tap for a
+  gate, so a tap with 8 loads takes no more.
+- A delay cell that the step puts ahead of a gate is no tap for other
+  gates. A first try with the count alone (stopped in the tree stage) hung
+  ``u_latency_buffer.u_capture_gate.u_cell_clone_4`` on the ``sg13g2_buf_2``
+  delay cell of ``u_din_gate.u_cell_clone_7``, whose domain then lay
+  0.167 ns late against the register mean (0.045 ns in the first run).
+- The tree stage stops with an error when a clock net has more than 8
+  loads. On the first run's tree database the check stops with
+  ``clock nets above 8 loads: clknet_leaf_15_clk_core (14),
+  clknet_leaf_3_clk_core (10)``; on release 1.1's tree and on the second
+  run's it passes.
+
+The clock-gate report of the tree stage, first run against second run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - second run
+   * - gates moved in rounds 0, 1, 2
+     - 44, 21, 2
+     - 44, 6, 0
+   * - gates changed, delay cells, tree buffers removed
+     - 50, 1, 14
+     - 47, 2, 12
+   * - worst gated domain after the step
+     - +0.073 ns (``u_event_queue.g_slot[27]``)
+     - -0.067 ns (``u_latency_buffer.u_capture_gate.u_cell_clone_6``)
+   * - clock nets above 8 loads
+     - 2
+     - 0
+
+Second run
+----------
+
+``make eco13-layout`` at commit 9f1976c, eight threads, in the work root.
+Synthesis, floorplan and placement were the first run's, since their inputs
+did not change. From the flow's own reports:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - figure
+     - first run
+     - second run
    * - synthesis
-     - 32,375 cells, 1.97 mm2 with the macros, 621,965 um2 without (``synth_stat.txt``)
-   * - clock tree
-     - setup +0.432 ns at the slow corner on the tree stage's estimate
-   * - detailed route
-     - markers by iteration 16590 2509 2060 34 2 2 0, and 131 16 13 0 and
-       5 1 0 on the diode routes; 0 left
+     - 32,375 cells, 621,965 um2 without the macros
+     - the same
+   * - clock tree, setup at the slow corner (estimate)
+     - +0.432 ns
+     - +0.432 ns
+   * - detailed route, markers by iteration
+     - 16590 2509 2060 34 2 2 0
+     - 16357 2513 1941 32 0
    * - clock ECO
-     - 70 port leaves and 1 ``clk_core`` leaf padded, 73 cells changed,
-       0 router markers, ``clk_core`` flop spread 0.518 ns
-   * - repair pass 1
-     - setup +0.226 ns and hold -0.005 ns on the extraction before, +0.567
-       and +0.030 ns after on the estimates of the changed nets
-   * - repair pass 2 (``scan_shift``)
-     - hold +0.015 ns before, +0.032 ns after
-   * - final report
-     - slow: setup +0.992 ns, hold +0.136 ns; fast: setup +2.855 ns, hold
-       +0.036 ns
+     - 70 port leaves and 1 ``clk_core`` leaf padded, flop spread 0.518 ns
+     - 71 port leaves padded, flop spread 0.469 ns, 0 router markers
+   * - repair pass 1, on the extraction before, estimate after
+     - setup +0.226 to +0.567 ns, hold -0.005 to +0.030 ns
+     - setup +0.210 to +0.356 ns, hold +0.017 to +0.042 ns
+   * - repair pass 2 (``scan_shift``), hold
+     - +0.015 to +0.032 ns
+     - +0.000 to +0.039 ns
+   * - final report, slow corner
+     - setup +0.992 ns, hold +0.136 ns
+     - setup +0.791 ns, hold +0.124 ns
+   * - final report, fast corner
+     - setup +2.855 ns, hold +0.036 ns
+     - setup +2.896 ns, hold +0.022 ns
+   * - clock nets above 8 loads in the final database
+     - 2
+     - 0
 
-Both repair passes left two nets above the fanout limit of 8, and both are
-clock leaf nets: ``clknet_leaf_15_clk_core`` drives 14 clock gates of the
-event queue and ``clknet_leaf_3_clk_core`` drives 10 gate clones of the
-compactor, merger and latency buffer. The clock-gate step of the tree stage
-takes the tree nets with fewer than 8 loads at the start of each round as
-its taps and does not count the gates that it hangs on a tap within the
-round, so one tap can take several. The repair passes do not touch clock
-nets. Release 1.1's tree came out with no such net, so the step is not
-changed in the frozen flow. A post-route step that clones the two leaf
-buffers has not been written.
+The route took 3,846 s, the clock ECO 1,411 s and the two repair passes
+817 and 805 s. The final report times both corners on the flow's own
+extraction, so its fast-corner hold is not the sign-off figure.
 
-First sign-off run
-------------------
+The second run passed the sign-off command (SIGNOFF PASS, 31 checks,
+``electrical`` 19 of 19 with the pending row removed; setup +0.407 ns,
+hold +0.039 ns at the fast corner, 65.87 mW) and every own check but the
+clock check::
 
-``make eco13-signoff`` at commit 13c5252, before the views were committed,
-gave these verdicts while its DRC was still running::
+    FAIL offset func ports_core: 677 sinks at -0.055 to +0.205 ns against +0.00 ns, worst 0.205 ns off, limit 0.15 ns
 
-    PASS  equiv        6 of 6 items passed, 204 s
-    PASS  bench        17 of 17 items passed, 237 s
-    FAIL  electrical   13 of 19 items passed, 303 s
-            fail fanout/func/slow_1p08V_125C: 2 pins over; worst clkbuf_leaf_15_clk_core/X 14 (at most 8), clkbuf_leaf_3_clk_core/X 10 (at most 8)
-    PASS  slack        42 of 42 items passed, 317 s
-    FAIL  crossings    5 of 7 items passed, 321 s
-            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_apb_regs.u_snapshot_ack_sync.d[0] (clk_apb) to u_apb_regs.u_snapshot_ack_sync.stage1 (clk_core).
-    PASS  frozen       3 of 3 items passed, 349 s
-    PASS  clocks       16 of 16 items passed, 759 s
-    PASS  power        5 of 5 items passed, 761 s
-    PASS  ir           2 of 2 items passed, 1069 s
-    PASS  rtl          6 of 6 items passed, 1246 s
-    PASS  lvs          11 of 11 items passed, 1352 s
+Third run: a late port leaf
+---------------------------
 
-``rebuilt`` failed because ``views/release_1_3`` was not yet committed, and
-every other check it reached passed (lock, design, size, structure,
-placement, grid, antenna, parasitics, corners, macros, gatesim,
-constrained, exceptions, sdc, coverage, routing, mutants). Without its
-reset, the counter handshake's ``snapshot_seen`` flop takes the name of the
-synchronizer's input in synthesis, so the configuration now names it so. A
-partial run of ``crossings``, ``rebuilt`` and ``electrical`` on commit
-97daedf then gave crossings 7 of 7, rebuilt 5 of 5 and electrical open on
-the pending row for the two fanout pins.
+The one late sink was ``u_event_queue.g_slot[13].data[33]``, the last flop
+of scan chain 2, which drives ``scan_out[2]`` and so counts as a port
+register. It sits behind the gate of event-queue slot 13, and the tree
+stage hangs port leaves of gated flops below the gated tree's own leaves,
+one level deeper than the free flops. Its port leaf
+``clkleaf_port_328`` (buf_8, one load) took its input at 2.105 ns against
+a register mean of 2.014 ns, and the flop saw the edge at 2.219 ns. The
+clock ECO only pads early port leaves. Release 1.1's chain 2 also ends on
+an event-queue flop (``g_slot[18].data[25]``), which lay inside the
+tolerance there.
 
-Not run
--------
+``eco/flow_1_3.patch`` now also makes the clock ECO take a port leaf whose
+latest flop lies more than 0.125 ns (the offset goal) after the mean one
+level up, onto the net that drives its feeder, when that net has fewer
+than 8 loads. The net above (``clknet_2_2_0`` of the slot's gated tree)
+arrives at 1.932 ns. ``make eco13-layout`` at commit 4bbfdda redid the ECO
+stage from the second run's route::
 
-The end of the first sign-off run (DRC, goals, record and the own checks)
-is not in this record, and no whole sign-off run or release check of
-release 1.3 has been made since the configuration changed. The two clock
-leaf nets are not mended.
+    ports 71 port leaves padded, 1 moved one level up
+    spread clk_core flops 0.469 ns, 0 leaves padded
+    72 cells new, resized or moved, 140 nets routed again
+    router markers 0
+
+The repair passes came out as in the second run (pass 1 setup +0.210 to
++0.356 ns and hold +0.017 to +0.042 ns, pass 2 hold +0.000 to +0.039 ns,
+on their estimates), and so did the final report. The clock check on the
+extraction of the third run's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - second run
+     - third run
+   * - ``clk_core`` port registers, both modes
+     - -0.055 to +0.205 ns
+     - -0.055 to +0.113 ns
+   * - ``clk_core`` insertion, spread
+     - 2.278 ns, 0.469 ns
+     - 2.278 ns, 0.469 ns
+   * - verdict
+     - CHECK FAILED (4)
+     - CHECK PASSED
