@@ -468,6 +468,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none reported
      - 0 (DRC and LVS clean)
      - 952,832
+   * - ``release4`` release check of release 1.3 (``runs/release4``): SIGNOFF PASS with nothing open, record compared
+     - a0e40d5
+     - release
+     - +0.407
+     - 0
+     - +0.039 (fast, both modes)
+     - none
+     - 0 markers (main rules)
+     - 952,832
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -33,7 +33,7 @@ changes of the flow in `eco/flow_1_3.patch`: a clock tap takes a gate only
 while it has fewer than 8 loads, and the clock ECO moves a late port leaf
 one level up the tree. Its configuration,
 `signoff/logrunner_rwc_1_3.toml`, has the same limits and keeps the
-outline, pins and pin order against release 1.2's database. One `make eco13-signoff` at commit 1511ef6 gave SIGNOFF PASS with every own check passing (`runs/release13/signoff.rst`).
+outline, pins and pin order against release 1.2's database. One `make eco13-signoff` at commit 1511ef6 gave SIGNOFF PASS with every own check passing (`runs/release13/signoff.rst`), and its release check passed with nothing open (`runs/release4`).
 
 Release 1.2 (commit 3a11d59, `runs/signoff6`, release check
 `runs/release3`) is release 1.1's routed database with one change of
