@@ -34,6 +34,9 @@ define stamp
 	if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 endef
 
+# Release 1.3's flow copy adds the macro pin diodes of its route and ECO stages.
+MACRO_DIODES := $(wildcard flow/macro_diodes.tcl)
+
 $(STAMPS)/synth.sha1: FORCE
 	$(call stamp,$@,$(RTL) flow/config.mk)
 $(STAMPS)/floorplan.sha1: $(STAMPS)/synth.sha1 FORCE
@@ -47,9 +50,9 @@ $(STAMPS)/place.sha1: $(STAMPS)/pdn.sha1 FORCE
 $(STAMPS)/cts.sha1: $(STAMPS)/place.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/cts.tcl flow/clock_arrival.tcl flow/clock_gates.tcl flow/clock_schedule.tcl flow/clock_fanout.tcl flow/clock_sizing.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
 $(STAMPS)/route.sha1: $(STAMPS)/cts.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_pads.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/clock_rc.tcl flow/route.tcl flow/clock_trim.tcl flow/clock_pads.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/common.sdc $(MACRO_DIODES))
 $(STAMPS)/eco.sha1: $(STAMPS)/route.sha1 FORCE
-	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_edit.tcl flow/clock_eco.tcl flow/clock_pads.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/scan_shift.sdc sdc/common.sdc)
+	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/eco.tcl flow/eco_edit.tcl flow/clock_eco.tcl flow/clock_pads.tcl flow/clock_arrival.tcl sdc/flow.sdc sdc/func.sdc sdc/scan_shift.sdc sdc/common.sdc $(MACRO_DIODES))
 $(STAMPS)/final.sha1: $(STAMPS)/eco.sha1 FORCE
 	$(call stamp,$@,$< flow/load.tcl flow/layer_rc.tcl flow/final.tcl flow/picture_final.tcl)
 
@@ -405,7 +408,7 @@ check-floorplan: $(RESULTS)/5_place.odb
 
 # Each reads the database or GDS that the sign-off configuration names, or the one that ODB or GDS
 # names, and fails when it is missing.
-.PHONY: check-clocks check-hold-buffers check-topmetal2
+.PHONY: check-clocks check-hold-buffers check-topmetal2 check-macro-antennas check-macro-antennas-test
 
 check-clocks:
 	@mkdir -p $(LOGS)
@@ -418,6 +421,24 @@ check-hold-buffers:
 check-topmetal2:
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) scripts/check_topmetal2.py 2>&1 | tee $(LOGS)/check_topmetal2.log
+
+# Antennas on the GDS with a driver or diode counted only from the metal that joins it, which sees
+# the nets into the SRAMs (over half an hour on the full layout). The test runs it on one SRAM with
+# and without a long Metal2 wire on an address pin, and wants a miss only with the wire.
+check-macro-antennas:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) scripts/check_macro_antennas.py 2>&1 | tee $(LOGS)/check_macro_antennas.log
+
+ANTENNA_TEST := build/antenna_test
+check-macro-antennas-test:
+	@mkdir -p $(ANTENNA_TEST)
+	$(PYTHON_EXE) tests/antenna_bad_input.py $(ANTENNA_TEST)/wire.gds
+	WIRE=0 $(PYTHON_EXE) tests/antenna_bad_input.py $(ANTENNA_TEST)/alone.gds
+	GDS=$(ANTENNA_TEST)/alone.gds TOP=antenna_test OUT=$(ANTENNA_TEST)/alone $(PYTHON_EXE) scripts/check_macro_antennas.py \
+	    2>&1 | tee $(ANTENNA_TEST)/alone.log
+	! GDS=$(ANTENNA_TEST)/wire.gds TOP=antenna_test OUT=$(ANTENNA_TEST)/wire $(PYTHON_EXE) scripts/check_macro_antennas.py \
+	    2>&1 | tee $(ANTENNA_TEST)/wire.log
+	grep -q "Ant.b_Metal2 first, cumulative ratio 329" $(ANTENNA_TEST)/wire.log
 
 SIGNOFF_CONFIG ?= signoff/logrunner_rwc.toml
 
@@ -452,7 +473,7 @@ scan-shift:
 # constraint check on the placed database. Every check runs even after one has failed, and the last
 # line counts them.
 CI_CHECKS := bench mutants coverage eco-bench eco-mutants eco-coverage eco13-bench eco13-mutants eco13-coverage \
-             fourstate eco13-fourstate check-floorplan early
+             fourstate eco13-fourstate check-macro-antennas-test check-floorplan early
 
 ci:
 	@passed=0; failed=0; \
@@ -471,13 +492,13 @@ ci:
 # checks of what the command does not measure, the clock check on the command's extraction, and
 # the power breakdown of the command's power check. It runs outside CI. Every part runs even after
 # one has failed, and the last line counts the failures.
-SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views power-breakdown
+SIGNOFF_OWN := check-floorplan check-clocks check-hold-buffers check-topmetal2 check-macro-antennas scan-shift fourstate handoff-schedule compare-views power-breakdown
 
 # Release 1.2 is judged by its own configuration in the same run. The ECO stage starts once release
 # 1.1's final database is written and runs beside release 1.1's sign-off. Its views and own checks
 # run in the ECO's work root, where build/flow holds the ECO's layout and make is kept from
 # remaking release 1.1's stages.
-ECO_OWN  := check-clocks check-hold-buffers check-topmetal2 scan-shift fourstate handoff-schedule compare-views power-breakdown
+ECO_OWN  := check-clocks check-hold-buffers check-topmetal2 check-macro-antennas scan-shift fourstate handoff-schedule compare-views power-breakdown
 ECO_MAKE  = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile -o $(RESULTS)/8_final.gds \
             -o $(RESULTS)/5_place.odb SIGNOFF_CONFIG=$(ECO_CONFIG)
 ECO_SPEF := $(CURDIR)/build/signoff/logrunner_rwc_eco/parasitics
