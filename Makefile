@@ -3,6 +3,7 @@ SHELL       := /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
+export PYTHON_EXE ?= python3
 export TMPDIR    := /tmp
 
 RTL      ?= $(sort $(wildcard rtl/*.v))
