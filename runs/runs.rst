@@ -477,6 +477,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none
      - 0 markers (main rules)
      - 952,832
+   * - ``release13`` fourth run, a diode at every SRAM input and SRAM-driven gate (``runs/release13/layout.rst``, ``signoff.rst``): SIGNOFF PASS, antennas by layer 0 nets over
+     - 2d1b480
+     - GDS
+     - +0.465
+     - 0.000
+     - +0.033 (fast, both modes)
+     - none reported
+     - 0 (DRC and LVS clean)
+     - 969,810
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

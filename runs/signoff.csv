@@ -14,19 +14,19 @@ logrunner_rwc,synth_cells,32391
 logrunner_rwc,timed_endpoints,42259
 logrunner_rwc,wire_length_um,3.82331e+06
 logrunner_rwc_1_3,bench_full_event_interval_crossings,15.631
-logrunner_rwc_1_3,cell_area_um2,952832
+logrunner_rwc_1_3,cell_area_um2,969810
 logrunner_rwc_1_3,core_area_um2,3.72432e+06
 logrunner_rwc_1_3,die_area_um2,3.75813e+06
 logrunner_rwc_1_3,excepted_endpoints,508
 logrunner_rwc_1_3,exceptions,14
-logrunner_rwc_1_3,hold_slack_ns,0.039427
+logrunner_rwc_1_3,hold_slack_ns,0.032523
 logrunner_rwc_1_3,max_delays_ns,8
 logrunner_rwc_1_3,period_ns,8.3167
-logrunner_rwc_1_3,power_mw,65.8676
-logrunner_rwc_1_3,setup_slack_ns,0.407057
+logrunner_rwc_1_3,power_mw,65.9268
+logrunner_rwc_1_3,setup_slack_ns,0.464778
 logrunner_rwc_1_3,synth_cells,32366
 logrunner_rwc_1_3,timed_endpoints,42251
-logrunner_rwc_1_3,wire_length_um,3.83457e+06
+logrunner_rwc_1_3,wire_length_um,3.87238e+06
 logrunner_rwc_eco,bench_full_event_interval_crossings,15.631
 logrunner_rwc_eco,cell_area_um2,953723
 logrunner_rwc_eco,core_area_um2,3.72432e+06

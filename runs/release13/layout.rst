@@ -6,9 +6,10 @@ Release 1.3's mends reach the count of every record, so an ECO on release
 laid release 1.3 out instead by a new run of the flow, synthesis to GDS, on
 a copy of its patched RTL in the work root ``build/eco_1_3/full``. The
 outline, floorplan, macro rows and pin order are release 1.1's, and every
-stage script is the frozen flow's except the tree stage's clock-gate step
-and the clock ECO (``eco/flow_1_3.patch``). ``layout.png`` is the final
-layout of the third run, which is release 1.3.
+stage script is the frozen flow's except the tree stage's clock-gate step,
+the clock ECO and the diodes at the SRAM pins in the route and ECO stages
+(``eco/flow_1_3.patch``). ``layout.png`` is the final layout of the fourth
+run, which is release 1.3.
 
 First run: two clock nets over fanout 8
 ---------------------------------------
@@ -171,3 +172,95 @@ extraction of the third run's views:
    * - verdict
      - CHECK FAILED (4)
      - CHECK PASSED
+
+Fourth run: antennas at the SRAM inputs
+---------------------------------------
+
+The third run passed the sign-off command's antenna check and the kit's
+antenna deck, but the GDS broke the antenna rule at SRAM address inputs.
+Both count a net's driver or diode as protection whatever metal joins it
+to the gate. On the wafer a driver protects a gate only once the layers
+etched so far join them, and on these nets the Metal2 on the SRAM's side
+reached the driver only through Metal3 or above. The SRAM abstract gives each pin its gate area and its share
+of the macro's own Metal2 (a ratio of up to 69 against the limit of 200 on
+``A_ADDR``), and OpenROAD's check_antennas passes such a net because the
+driver's diffusion counts at every layer.
+
+We run the kit's deck with a driver or diode counted at a layer only when
+the metals up to that layer join it (``make check-macro-antennas``,
+``scripts/check_macro_antennas.py``, about 14 minutes on the full layout).
+On one SRAM with 200 um of Metal2 on ``A_ADDR[5]`` it reports a ratio of
+329.5 at Metal2 and fails, and on the SRAM alone it passes
+(``make check-macro-antennas-test``, in CI). The third run's GDS was not
+kept, so the check was not run on it. On release 1.1's GDS, rebuilt by
+``make final`` from the frozen flow in the checkout, it fails with 8 nets,
+and on release 1.2's, rebuilt by ``make eco-layout``, with the same 8 nets
+and the same ratios::
+
+    gate at (2281.28, 1220.14) in RM_IHPSG13_1P_512x64_c2_bm_bist at (1884.00, 1176.80): Ant.b_Metal2 first, cumulative ratio 247.5 (6 rules)
+    gate at (379.12, 1220.14) in RM_IHPSG13_1P_512x64_c2_bm_bist at (4.80, 1176.80): Ant.b_Metal2 first, cumulative ratio 241.4 (6 rules)
+    gate at (2258.32, 1220.14) in RM_IHPSG13_1P_512x64_c2_bm_bist at (1884.00, 1176.80): Ant.b_Metal2 first, cumulative ratio 240.0 (6 rules)
+    ...
+    gate at (312.19, 890.36): Ant.b_Metal5 first, cumulative ratio 200.4 (3 rules)
+    CHECK FAILED (29)
+
+Seven of the nets are SRAM inputs (ratios 247.5, 241.4, 240.0, 238.6,
+236.5, 219.0 and 217.9 at Metal2). Six of them reach the gates of two
+macros that share the net across the channel between their rows (``u_lb2``
+and ``u_lb5``, or ``u_lb0`` and ``u_lb3``), such as ``net19228``, bit 5 of
+``A_ADDR`` of ``u_lb2`` and ``u_lb5`` (247.5). The seventh is an input of
+``u_rec0`` (219.0), and the eighth a net between standard cells (200.4 at
+Metal5).
+
+``eco/flow_1_3.patch`` now places an ``sg13g2_antennanp`` beside every SRAM
+input and beside every gate that an SRAM output drives
+(``flow/macro_diodes.tcl`` in the patched copy). The route stage places
+them after its timing repair and ahead of the global route of the
+repaired nets. A diode for an input goes in the pin's own Metal2 column, in
+the first of twelve rows outside the halo with room there, so that the
+router can join it to the pin on Metal2, and the other cells stay where
+they are. Clock pins get none, because their nets start at Metal4. Each
+repair pass of the ECO stage places a diode for every pin whose net has
+lost its diode within 60 um, since a repair buffer can split the net. From
+the route log and the ECO reports::
+
+    macro pin diodes: 3080 placed, 2407 of them in their pin's column
+    macro pins left without a diode: 23
+    macro pin diodes: 24 placed        (repair pass 1)
+    macro pin diodes: 23 placed        (repair pass 2)
+
+The 23 pins lie at the west corners of ``u_lb0``, ``u_lb3`` and ``u_lb4``,
+where the rows next to the core edge are full. Their diodes were each placed
+40 to 90 um away, three times over, and the antenna check passes on them.
+The layout holds 3,127 such diodes and 47 from repair_antennas, 3,174 in
+all (17,277 um2), against 41 in release 1.1.
+
+``make eco13-layout`` at commit 3fcb352 rebuilt release 1.3 from
+synthesis. Synthesis, placement and the tree stage came out as in the
+second run (the same clock-gate report), so the diodes change only the
+route stage and what follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - detailed route, markers by iteration
+     - 16357 2513 1941 32 0
+     - 17089 2456 2003 47 4 4 0
+   * - clock ECO
+     - 71 port leaves padded, 1 moved up, flop spread 0.469 ns, 0 markers
+     - 70 port leaves padded, 1 moved up, flop spread 0.463 ns, 0 markers
+   * - final report, slow corner
+     - setup +0.791 ns, hold +0.124 ns
+     - setup +0.842 ns, hold +0.136 ns
+   * - final report, fast corner
+     - setup +2.896 ns, hold +0.022 ns
+     - setup +2.892 ns, hold +0.014 ns
+   * - antenna check with drivers counted by layer
+     - not run
+     - CHECK PASSED, 0 gates over the limit
+
+The sign-off of the fourth run is ``signoff.rst``: SIGNOFF PASS with every
+own check passing, setup +0.465 ns and hold +0.033 ns at the fast corner.

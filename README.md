@@ -28,12 +28,16 @@ counter copies keep coming through a register reset. The RTL mends are
 in `eco/rtl_1_3.patch`, and the bench phases that fail on release 1.2's RTL
 and pass on release 1.3's in `eco/bench_1_3.patch`
 (`runs/mends_eco/bench.rst`). The layout is a new run of the flow on the
-patched RTL inside the frozen outline, floorplan and pin order, with two
+patched RTL inside the frozen outline, floorplan and pin order, with three
 changes of the flow in `eco/flow_1_3.patch`: a clock tap takes a gate only
-while it has fewer than 8 loads, and the clock ECO moves a late port leaf
-one level up the tree. Its configuration,
+while it has fewer than 8 loads, the clock ECO moves a late port leaf
+one level up the tree, and a diode is placed beside every SRAM input and
+every gate that an SRAM output drives, so that the antenna rule holds at the
+SRAMs' own gates (`runs/release13/layout.rst`, fourth run). Its configuration,
 `signoff/logrunner_rwc_1_3.toml`, has the same limits and keeps the
-outline, pins and pin order against release 1.2's database. One `make eco13-signoff` at commit 1511ef6 gave SIGNOFF PASS with every own check passing (`runs/release13/signoff.rst`), and its release check passed with nothing open (`runs/release4`).
+outline, pins and pin order against release 1.2's database. One `make
+eco13-signoff` with the views of commit 2d1b480 gave SIGNOFF PASS with every
+own check passing (`runs/release13/signoff.rst`).
 
 Release 1.2 (commit 3a11d59, `runs/signoff6`, release check
 `runs/release3`) is release 1.1's routed database with one change of
@@ -61,26 +65,29 @@ eco13-layout` at commit 2106769 and are no longer in the Makefile.
 Each column's figures come from its run: release 1.0 from `runs/signoff3`
 (commit e08e578), release 1.1 from `runs/signoff5` (d33e237), release 1.2
 from `runs/signoff6` (49df98a) and release 1.3 from `runs/release13`
-(1511ef6).
+(2d1b480). The antenna figures of releases 1.1 and 1.2 come from `make
+check-macro-antennas` on their layouts as `make final` and `make
+eco-layout` rebuilt them (`runs/release13/layout.rst`, fourth run).
 
 | target | specification | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
 |---|---|---|---|---|---|
-| setup, slow corner, `func` | met | +0.353 ns | +0.495 ns | +0.411 ns | +0.407 ns |
-| setup, `scan_shift` | met | +34.04 ns | +34.08 ns | +34.06 ns | +33.65 ns |
-| hold, both modes, all corners | met | +0.024 ns at worst (fast, `scan_shift`) | +0.035 ns at worst (fast, both modes) | +0.033 ns at worst (fast, both modes) | +0.039 ns at worst (fast, both modes) |
+| setup, slow corner, `func` | met | +0.353 ns | +0.495 ns | +0.411 ns | +0.465 ns |
+| setup, `scan_shift` | met | +34.04 ns | +34.08 ns | +34.06 ns | +33.67 ns |
+| hold, both modes, all corners | met | +0.024 ns at worst (fast, `scan_shift`) | +0.035 ns at worst (fast, both modes) | +0.033 ns at worst (fast, both modes) | +0.033 ns at worst (fast, both modes) |
 | slew, capacitance, fanout | Liberty limits | no miss | no miss | no miss | no miss |
 | clock-pin slew (typical) | 150 ps | no miss | no miss | no miss | no miss |
-| insertion delay | 2.7 ns or less | 2.525 ns (`clk_core`), 2.355 (`clk_ro`), 2.326 (`clk_apb`) | 2.255 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) | 2.257 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) | 2.278 ns (`clk_core`), 2.084 (`clk_ro`), 2.049 (`clk_apb`) |
-| skew outside the schedule | 0.6 ns or less | 0.506 ns (`clk_core`, both modes) | 0.500 ns (`clk_core`, both modes) | 0.499 ns (`clk_core`, both modes) | 0.469 ns (`clk_core`, both modes) |
+| insertion delay | 2.7 ns or less | 2.525 ns (`clk_core`), 2.355 (`clk_ro`), 2.326 (`clk_apb`) | 2.255 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) | 2.257 ns (`clk_core`), 1.995 (`clk_ro`), 1.990 (`clk_apb`) | 2.280 ns (`clk_core`), 2.085 (`clk_ro`), 2.049 (`clk_apb`) |
+| skew outside the schedule | 0.6 ns or less | 0.506 ns (`clk_core`, both modes) | 0.500 ns (`clk_core`, both modes) | 0.499 ns (`clk_core`, both modes) | 0.462 ns (`clk_core`, both modes) |
 | schedule offsets | within 0.15 ns | SRAM pins within 0.125 ns of -1.10 ns | SRAM pins within 0.068 ns of -1.10 ns, both modes | SRAM pins within 0.068 ns of -1.10 ns, both modes | SRAM pins within 0.070 ns of -1.10 ns, both modes |
-| pass-through and port flops | zero offset | within 0.139 ns | within 0.089 ns, every clock, both modes | within 0.087 ns, every clock, both modes | within 0.113 ns, every clock, both modes |
-| hold buffers | 10% of cell area or less | 2.51% | 1.81% | 1.81% | 1.78% |
+| pass-through and port flops | zero offset | within 0.139 ns | within 0.089 ns, every clock, both modes | within 0.087 ns, every clock, both modes | within 0.111 ns, every clock, both modes |
+| hold buffers | 10% of cell area or less | 2.51% | 1.81% | 1.81% | 1.77% |
 | static IR drop | 3% or less per rail | 0.11% | 0.10% (1.24 mV) | 0.10% (1.25 mV) | 0.10% (1.24 mV) |
+| antennas at the SRAM gates, driver counted by layer (`make check-macro-antennas`) | ratio 200 | not run | 8 nets over, worst 247.5 | the same 8 nets | 0 nets over |
 | DRC, LVS | clean | clean (main and extra rules) | clean (main and extra rules) | clean (main and extra rules) | clean (main and extra rules) |
 | no TopMetal2 | none | 0 shapes | 0 shapes | 0 shapes | 0 shapes |
 | scan shift, four-state reset | pass | 8 chains, 8,464 flops; no unknown control output | the same | the same | the same |
 | full-event header interval | 16 crossings or less | 15.631 | 15.631 | 15.631 | 15.631 |
-| power, workload (typical) | project goal 72 mW | 85.04 mW (clock 37.05) | 64.58 mW (clock 16.81) | 64.68 mW (clock 16.88) | 65.87 mW (clock 18.08) |
+| power, workload (typical) | project goal 72 mW | 85.04 mW (clock 37.05) | 64.58 mW (clock 16.81) | 64.68 mW (clock 16.88) | 65.93 mW (clock 18.08) |
 | standard cells (plan) | about 30,000 | 29,293 logic cells at synthesis | the same netlist | 29,309 logic cells in the patched synthesis, 774 of them patched in | 29,377 logic cells in the patched synthesis |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100%, patched bench | 100% and 100%, patched bench |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20, patched bench | 30 of 30, 19 of 20, patched bench |
@@ -101,7 +108,10 @@ is `runs/signoff3/skew_schedule.rst` for release 1.0,
 command's figure on the workload's activity at the typical corner. SRAM
 timing rests on the kit's Liberty views of the macros.
 
-Known weaknesses: releases 1.0 to 1.2 break the interface in the three
+Known weaknesses: the layouts of releases 1.1 and 1.2 break the antenna
+rule at SRAM inputs, where a driver joins the pin's Metal2 only through a
+higher metal (`make check-macro-antennas`, figures in the table). They are
+not mended, and release 1.3 is the layout to use. Releases 1.0 to 1.2 break the interface in the three
 cases that release 1.3 mends (design review MR1, MR3 and MR4), and in every
 release a core reset that falls in the last `clk_apb` cycle of a counter
 copy can leave one read with a mix of the old and the cleared count
@@ -114,8 +124,8 @@ and is not seen at the ports, `runs/bench/bench2.rst`). The `clk_ro` and
 `clk_apb` register means depend on the sizes of their root chains, whose
 delay cells drive runs that the flow's estimate reads up to 0.2 ns off, so
 the ECO stage sizes them on the extraction, and a change to the routes
-around them needs the same step. In release 1.3 the `clk_core` port registers keep 0.037 ns of the 0.15 ns
-offset tolerance (+0.113 ns at worst), and the clock ECO moves one port
+around them needs the same step. In release 1.3 the `clk_core` port registers keep 0.039 ns of the 0.15 ns
+offset tolerance (+0.111 ns at worst), and the clock ECO moves one port
 leaf up the tree to reach that (`runs/release13/layout.rst`).
 
 ## Tools
@@ -133,7 +143,8 @@ window. The release 1.2 and 1.3 targets apply their patches with `patch`.
 `make ci` is the test command, and `.ci/run` calls it. It runs the bench,
 the mutants and coverage through `signoff`, for release 1.1 and on patched
 copies for releases 1.2 and 1.3, the four-state reset simulation of
-release 1.1's and release 1.3's RTL, synthesis and the flow through
+release 1.1's and release 1.3's RTL, the test of the antenna check on a
+single SRAM, synthesis and the flow through
 placement with the floorplan and scan-chain check
 (`scripts/check_floorplan.tcl`), and `signoff run --early` on the placed
 database.
@@ -151,6 +162,8 @@ database.
 | `make signoff` | release 1.1's flow to GDS, the release 1.2 ECO and release 1.3's run, the three configurations' sign-off checks, and the own checks below on each layout |
 | `make check-clocks` | insertion, skew outside the schedule and every offset, both modes |
 | `make check-hold-buffers`, `make check-topmetal2` | hold-buffer share, no TopMetal2 in the GDS |
+| `make check-macro-antennas` | the kit's antenna deck on the GDS with a driver or diode counted only from the metal that joins it, which covers the nets into the SRAMs (about 15 minutes) |
+| `make check-macro-antennas-test` | that check on one SRAM with and without a long Metal2 wire on an address pin, which must fail and pass |
 | `make scan-shift` | shifts a pattern through all eight chains of the final netlist |
 | `make views` | hand-off views under `build/handoff/`, built ahead of the sign-off run, which compares them with `views/` |
 | `make compare-views` | the views against each other and against timing on the final layout at each corner |
