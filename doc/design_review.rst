@@ -639,4 +639,4 @@ found while they were reviewed.
        up the tree.
      - ``runs/mends_eco/layout.rst``, ``runs/release13/layout.rst``; the
        sign-off run and release check of release 1.3
-       (``runs/release13/signoff.rst``, ``runs/release4``)
+       (``runs/release13/signoff.rst``, ``runs/release5``)

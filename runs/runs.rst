@@ -486,6 +486,15 @@ route. Area is standard-cell area without the macros (1,352,565 um2).
      - none reported
      - 0 (DRC and LVS clean)
      - 969,810
+   * - ``release5`` release check of release 1.3 with the SRAM pin diodes (``runs/release5``): SIGNOFF PASS, record compared
+     - da493bc
+     - release
+     - +0.465
+     - 0
+     - +0.033 (fast, both modes)
+     - none
+     - 0 markers (main rules)
+     - 969,810
 
 Placement rows read hold with ideal clocks: that is the SRAM data-input hold
 that the macro clock offset of the skew schedule covers once the tree is

@@ -85,6 +85,9 @@ extraction and ended with ``release 1.3 sign-off: 0 parts failed``:
    * - power breakdown
      - 65.927 mW, equal to the command's figure
 
+The release check (``--release``) of this configuration passed
+(``runs/release5``).
+
 Against the third layout (sign-off at 1511ef6), setup rose from +0.407 to
 +0.465 ns and hold at the fast corner fell from +0.039 to +0.033 ns, still
 above release 1.0's +0.024 ns. Power rose from 65.87 to 65.93 mW and the

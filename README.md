@@ -37,7 +37,7 @@ SRAMs' own gates (`runs/release13/layout.rst`, fourth run). Its configuration,
 `signoff/logrunner_rwc_1_3.toml`, has the same limits and keeps the
 outline, pins and pin order against release 1.2's database. One `make
 eco13-signoff` with the views of commit 2d1b480 gave SIGNOFF PASS with every
-own check passing (`runs/release13/signoff.rst`).
+own check passing (`runs/release13/signoff.rst`). Its release check passed with nothing of release 1.3 open (`runs/release5`).
 
 Release 1.2 (commit 3a11d59, `runs/signoff6`, release check
 `runs/release3`) is release 1.1's routed database with one change of
