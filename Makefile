@@ -287,9 +287,8 @@ eco13-fourstate: eco13-sources
 # RELEASE 1.3 LAYOUT
 # The flow, synthesis to GDS, on release 1.3's RTL inside the frozen outline, floorplan and pin
 # order. It runs in a work root of its own, whose rtl is a copy of the patched RTL and whose flow
-# is a copy of the checkout's with eco/flow_1_3.patch applied (clock-gate taps and late port
-# leaves). Its sdc, scripts, signoff, eco, tests and
-# design.json are links to the checkout's, so the flow's own extractions read the base
+# is a copy of the checkout's with eco/flow_1_3.patch applied (clock-gate taps, late port leaves
+# and diodes at the SRAM pins). Its sdc, scripts, signoff, eco, tests and design.json are links to the checkout's, so the flow's own extractions read the base
 # configuration there. build/eco_1_3 in the work root leads back to the release folder, so that
 # release 1.3's configuration finds its files from there too. The stages redo on a change of
 # content, as in the checkout.
